@@ -282,7 +282,10 @@ $(HANDOFF_TABLES) &: $(HANDOFF_WORK)/pins.csv $(HANDOFF_WORK)/chains.csv \
 
 # SIGNOFF
 # Every result is rebuilt from the checkout, then the full sign-off and the project's own checks run.
+# Each of the three runs even when one before it fails, and the target fails if any of them does.
 signoff: gds latency fourstate scan-cases
-	python3 scripts/check_floorplan.py $(RESULTS)/6_final.odb --config flow/config.mk --routed
-	python3 scripts/check_clock.py $(RESULTS)/6_final.odb build/clock-check
-	signoff run signoff/yellowhammer_ssp.toml -j 8
+	status=0; \
+	python3 scripts/check_floorplan.py $(RESULTS)/6_final.odb --config flow/config.mk --routed || status=1; \
+	python3 scripts/check_clock.py $(RESULTS)/6_final.odb build/clock-check || status=1; \
+	signoff run signoff/yellowhammer_ssp.toml -j 8 --record || status=1; \
+	exit $$status

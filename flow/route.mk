@@ -11,6 +11,11 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_detail.tcl
 export DETAILED_ROUTE_ARGS = -droute_end_iter 20 -drc_report_iter_step 5 -verbose 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
+# LAYER ECO
+# Signal nets that the detailed router took to met5 are routed again with met4 on top, in the fill
+# cells' session, which loads the routed database before any router has read a layer range.
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
+
 # FINISH
 export USE_FILL = 1
 export KLAYOUT_TECH_FILE = $(MACRO_VIEWS)/sky130hd.lyt

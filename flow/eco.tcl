@@ -1,0 +1,777 @@
+# SETTINGS
+# The route stage clears the hold margin and the placement padding of the earlier stages before
+# its hooks run, so the ECO sets its own.
+foreach name {RCX_RULES FUNCTIONAL_SDC SHIFT_SDC DETAILED_ROUTE_ARGS FASTROUTE_TCL DONT_USE_CELLS
+    OPENROAD_EXE OBJECTS_DIR LOG_DIR NUM_CORES} {
+    if {![env_var_exists_and_non_empty $name]} {
+        utl::error FLW 740 "The ECO needs $name in the environment."
+    }
+}
+set eco_hold_margin 0.05
+set eco_padding 1
+
+namespace eval eco {
+    variable block [ord::get_db_block]
+    variable report $::env(REPORTS_DIR)/5_3_eco.rpt
+    variable spef {}
+    variable stale_nets {}
+}
+file delete $eco::report
+
+proc eco::note {line} {
+    variable report
+    puts $line
+    set channel [open $report a]
+    puts $channel $line
+    close $channel
+}
+
+# EXTRACTION
+# OpenRCX rewrites the wires of the database that it extracts in path order, so it runs on a copy
+# in a process of its own, and the database of this session keeps the router's own wires.
+proc eco::extract {} {
+    variable spef
+    set base $::env(OBJECTS_DIR)/5_3_eco
+    write_db $base.odb
+    set script [open $base.rcx.tcl w]
+    puts $script "read_db $base.odb"
+    puts $script "define_process_corner -ext_model_index 0 X"
+    puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+    puts $script "write_spef $base.spef"
+    close $script
+    exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit $base.rcx.tcl \
+        >& $::env(LOG_DIR)/5_3_eco_rcx.log
+    file delete $base.odb
+    set spef $base.spef
+}
+
+# MODES
+proc eco::read_mode {mode} {
+    variable spef
+    variable stale_nets
+    sta::clear_sta
+
+    # clear_sta drops every port delay, but the clock arrival helpers keep their record of the
+    # delays that had a reference pin and would refuse the other mode's delays on those ports.
+    if {[namespace exists ::clock_arrival]} {
+        set ::clock_arrival::referenced {}
+    }
+    source $::env(PLATFORM_DIR)/setRC.tcl
+
+    # The extraction still holds the old pins of nets that the repair changed.
+    if {[llength $stale_nets]} {
+        suppress_message STA 1651
+    }
+    read_spef $spef
+    unsuppress_message STA 1651
+
+    # Nets that changed after the extraction take placement estimates until they are routed.
+    foreach name $stale_nets {
+        set net [sta::find_net $name]
+        if {$net ne "NULL" && $net ne ""} {
+            est::estimate_parasitic_net $net
+        }
+    }
+
+    set ::clock_tree_built 1
+    read_sdc $::env([dict get {func FUNCTIONAL_SDC shift SHIFT_SDC} $mode])
+    set_propagated_clock [all_clocks]
+
+    # The resizer keeps the extracted parasitics and takes Steiner estimates for the nets that it
+    # changes. Its global route source fails on the guides of a routed database (RSZ-0074).
+    est::set_parasitics_src placement
+}
+
+# CHECKS
+# sta::max_fanout_violation_count crashes once parasitics are annotated, so the fanout violators
+# are counted from the report.
+proc eco::measure {} {
+    set file $::env(OBJECTS_DIR)/5_3_eco_fanout.rpt
+    report_check_types -max_fanout -violators > $file
+    set channel [open $file]
+    set fanout 0
+    foreach line [split [read $channel] \n] {
+        if {[string match {*(VIOLATED)} $line]} {
+            incr fanout
+        } elseif {![regexp {^(|max fanout|Pin +Limit +Fanout +Slack|-+)$} [string trim $line]]} {
+            utl::error FLW 741 "Unexpected line in the fanout check: $line"
+        }
+    }
+    close $channel
+    return [dict create \
+        setup [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+        tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        hold [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+        slew [sta::max_slew_violation_count] \
+        cap [sta::max_capacitance_violation_count] \
+        fanout $fanout]
+}
+
+proc eco::failing {figures} {
+    return [expr {[dict get $figures setup] < 0 || [dict get $figures hold] < 0
+        || [dict get $figures slew] || [dict get $figures cap] || [dict get $figures fanout]}]
+}
+
+proc eco::figures_line {mode stage figures} {
+    return [format "%-6s %-8s %10.3f %10.3f %10.3f %6d %6d %6d" $mode $stage \
+        [dict get $figures setup] [dict get $figures tns] [dict get $figures hold] \
+        [dict get $figures slew] [dict get $figures cap] [dict get $figures fanout]]
+}
+
+# Nets whose driver is in the clock network of the mode read last.
+proc eco::clock_nets {} {
+    variable block
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            set pin [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        } elseif {[llength [$net getBTerms]]} {
+            set pin [sta::find_pin [[lindex [$net getBTerms] 0] getName]]
+        } else {
+            continue
+        }
+        if {[$net getSigType] eq "CLOCK" || ($pin ne "NULL" && [sta::is_clock $pin])} {
+            lappend found [$net getName]
+        }
+    }
+    return $found
+}
+
+# SNAPSHOTS
+proc eco::snapshot {} {
+    variable block
+    set cells {}
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] \
+            [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set terms {}
+        foreach iterm [$net getITerms] {
+            lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend terms [$bterm getName]
+        }
+        dict set nets [$net getName] [lsort $terms]
+    }
+    return [list $cells $nets]
+}
+
+# Nets that are new, lost or gained a pin, or touch a cell that was resized or moved.
+proc eco::changed_nets {snapshot} {
+    variable block
+    lassign $snapshot cells nets
+    lassign [eco::snapshot] cells_now nets_now
+    set changed {}
+    dict for {name terms} $nets_now {
+        if {![dict exists $nets $name] || [dict get $nets $name] ne $terms} {
+            dict set changed $name 1
+        }
+    }
+    dict for {name cell} $cells_now {
+        if {![dict exists $cells $name] || [dict get $cells $name] eq $cell} {
+            continue
+        }
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [dict exists $nets_now [$net getName]]} {
+                dict set changed [$net getName] 1
+            }
+        }
+    }
+    return [dict keys $changed]
+}
+
+# The router writes the wires of nets it keeps again in its own encoding, so wires are compared by
+# their shapes.
+proc eco::wire_shapes {} {
+    variable block
+    set found {}
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set shapes {}
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                if {![$shape isVia]} {
+                    set name [[$shape getTechLayer] getName]
+                } elseif {[$shape getTechVia] ne "NULL"} {
+                    set name [[$shape getTechVia] getName]
+                } else {
+                    set name [[$shape getVia] getName]
+                }
+                lappend shapes "$name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+            }
+        }
+        dict set found [$net getName] [lsort -unique $shapes]
+    }
+    return $found
+}
+
+proc eco::is_trunk {name} {
+    variable block
+    set rule [[$block findNet $name] getNonDefaultRule]
+    return [expr {$rule ne "NULL" && [$rule getName] eq "clock_trunk"}]
+}
+
+proc eco::without_diodes {terms} {
+    variable block
+    set kept {}
+    foreach term $terms {
+        set inst [$block findInst [file dirname $term]]
+        if {$inst eq "NULL" || ![string match *diode* [[$inst getMaster] getName]]} {
+            lappend kept $term
+        }
+    }
+    return $kept
+}
+
+proc eco::antenna_nets {file expected} {
+    set channel [open $file]
+    set nets [regexp -all -inline -line {^Net: (\S+)$} [read $channel]]
+    close $channel
+    set names [lsort -unique [dict values $nets]]
+    if {[llength $names] != $expected} {
+        utl::error FLW 751 "$file names [llength $names] nets against $expected antenna violations."
+    }
+    return $names
+}
+
+proc eco::fixed {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set opcode [$decoder next]
+    while {$opcode != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                $::odb::dbWireDecoder_SHORT] && [$decoder getWireType] ne "FIXED"} {
+            return 0
+        }
+        set opcode [$decoder next]
+    }
+    return 1
+}
+
+proc eco::uses_met5 {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set opcode [$decoder next]
+    while {$opcode != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                $::odb::dbWireDecoder_SHORT]} {
+            if {[[$decoder getLayer] getName] eq "met5"} {
+                return 1
+            }
+        } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+            if {[[[$decoder getTechVia] getTopLayer] getName] eq "met5"} {
+                return 1
+            }
+        } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
+            if {[[[$decoder getVia] getTopLayer] getName] eq "met5"} {
+                return 1
+            }
+        }
+        set opcode [$decoder next]
+    }
+    return 0
+}
+
+proc eco::clear_wires {names} {
+    variable block
+    foreach name $names {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
+# The incremental global router keeps the old route of a changed net while its pins stay in their
+# gcells, and some old routes run on met5. Those nets are routed globally again on their own, with
+# met4 as the top layer for every net. That limit can't be set for the incremental pass, which
+# then fails on the met5 wires of the nets it releases.
+proc eco::guide_nets_down {names} {
+    variable block
+    set high {}
+    foreach name $names {
+        set net [$block findNet $name]
+        foreach guide [$net getGuides] {
+            if {[[$guide getLayer] getName] eq "met5"} {
+                lappend high $net
+                break
+            }
+        }
+    }
+    if {[llength $high]} {
+        set_routing_layers -signal met1-met4 -clock met1-met4
+        foreach net $high {
+            grt::add_net_to_route $net
+        }
+        global_route
+        set_routing_layers -signal met1-met4 -clock met4-met5
+    }
+    return [llength $high]
+}
+
+proc eco::check_guides {names} {
+    variable block
+    foreach name $names {
+        set net [$block findNet $name]
+        if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            utl::error FLW 745 "The changed net $name has no route guides."
+        }
+    }
+}
+
+# Unchanged clock nets, and unchanged nets whose guides reach met5.
+proc eco::held_nets {changed clock_set} {
+    variable block
+    set changed_set {}
+    foreach name $changed {
+        dict set changed_set $name 1
+    }
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$net getName]
+        if {[dict exists $changed_set $name]} {
+            continue
+        } elseif {[dict exists $clock_set $name]} {
+            lappend held $net
+        } else {
+            foreach guide [$net getGuides] {
+                if {[[$guide getLayer] getName] eq "met5"} {
+                    lappend held $net
+                    break
+                }
+            }
+        }
+    }
+    return $held
+}
+
+# LOCKING
+# A routed cell that moves leaves its wires behind, and detailed_placement moves any placed cell
+# that it needs to, so every cell that kept its master is locked while new cells are placed.
+proc eco::lock {cells} {
+    variable block
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+            && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+
+proc eco::unlock {locked cells} {
+    set moved 0
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+        set cell [dict get $cells [$inst getName]]
+        if {[lrange $cell 1 3] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+            incr moved
+        }
+    }
+    if {$moved} {
+        utl::error FLW 742 "$moved routed cells moved while new cells were placed."
+    }
+}
+
+# DETAILED ROUTING
+# The router takes one layer range for every net and checks every net's guides against it
+# (DRT-0155), and in its repair iterations it rips up and reroutes any net near a marker, clock
+# nets included. The clock nets, and the routed nets whose guides reach met5, are therefore held
+# for the pass: their wiring is marked FIXED, which the router never rips up, and they lose their
+# guides until it is over.
+proc eco::route {held} {
+    set guide_file $::env(OBJECTS_DIR)/5_3_eco.guide
+    write_guides $guide_file
+    set wire_types {}
+    foreach net $held {
+        lappend wire_types [$net getWireType]
+        $net setWireType FIXED
+        $net clearGuides
+    }
+    set_routing_layers -signal met1-met4 -clock met4-met5
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+        -output_maze $::env(RESULTS_DIR)/5_3_eco_maze.log {*}$::env(DETAILED_ROUTE_ARGS)
+    foreach net $held wire_type $wire_types {
+        $net setWireType $wire_type
+    }
+    read_guides $guide_file
+}
+
+# BEFORE
+eco::extract
+set figures {}
+set clock_nets {}
+foreach mode {func shift} {
+    eco::read_mode $mode
+    dict set figures $mode before [eco::measure]
+    puts [eco::figures_line $mode before [dict get $figures $mode before]]
+    lappend clock_nets {*}[eco::clock_nets]
+}
+set clock_nets [lsort -unique $clock_nets]
+set clock_set {}
+foreach name $clock_nets {
+    dict set clock_set $name 1
+}
+set failing [expr {[eco::failing [dict get $figures func before]]
+    || [eco::failing [dict get $figures shift before]]}]
+
+set initial [eco::snapshot]
+set initial_wires [eco::wire_shapes]
+set antenna_file $::env(REPORTS_DIR)/5_3_eco_antennas_before.log
+set antennas_before [check_antennas -report_file $antenna_file]
+set antenna_nets_before [eco::antenna_nets $antenna_file $antennas_before]
+
+# CLOCK TREE GUARD
+# The flow releases the clock nets after global routing so that antenna diodes can join them, so
+# the ECO holds them again, with the buffers and inverters of the tree, and releases them at the
+# end. Registers, clock gates and macros on the tree also have data pins, and the resizer fails on
+# a dont_touch load pin (RSZ-3006), so their masters are kept out of resizing instead.
+set block [ord::get_db_block]
+set held_nets {}
+set held_cells {}
+set sink_masters {}
+set clock_cells {}
+if {$failing} {
+    foreach name $clock_nets {
+        set net [$block findNet $name]
+        if {![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+        foreach iterm [$net getITerms] {
+            dict set clock_cells [[$iterm getInst] getName] 1
+        }
+    }
+    foreach name [dict keys $clock_cells] {
+        set inst [$block findInst $name]
+        set tree_only 1
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch]} {
+                set tree_only 0
+            }
+        }
+        if {!$tree_only} {
+            dict set sink_masters [[$inst getMaster] getName] 1
+        } elseif {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held_cells $inst
+        }
+    }
+}
+set trunk_nets 0
+set fixed_trunk_nets 0
+foreach name $clock_nets {
+    set net [$block findNet $name]
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+        incr trunk_nets
+        incr fixed_trunk_nets [eco::fixed $net]
+    }
+}
+set clock_line "[llength $clock_nets] clock nets and [llength $held_cells] tree cells held,\
+    [dict size $sink_masters] masters of registers, clock gates and macros kept from resizing,\
+    $fixed_trunk_nets of $trunk_nets clock_trunk nets with FIXED wiring"
+
+# REPAIR ROUNDS
+# A round routes again in detail, which takes most of the run time. A second round in the same
+# session crashed repair_design (SIGSEGV in GraphDelayCalc::initSlew, OpenROAD 26Q2), so the ECO
+# makes one round, and the stage can be run again on its result.
+set max_rounds 1
+set rounds 0
+set rerouted {}
+set round_notes {}
+if {$failing} {
+    source $::env(FASTROUTE_TCL)
+    set_routing_layers -signal met1-met4 -clock met4-met5
+    set_dont_use $::env(DONT_USE_CELLS)
+    set_dont_use [get_lib_cells [lmap master [dict keys $sink_masters] {string cat */ $master}]]
+}
+while {$failing && $rounds < $max_rounds} {
+    incr rounds
+    set round_start [eco::snapshot]
+    global_route -start_incremental
+
+    # FUNC REPAIR
+    eco::read_mode func
+    repair_design_helper
+    repair_timing_helper -setup -max_iterations 200
+    repair_timing_helper -hold -hold_margin $eco_hold_margin
+
+    # SHIFT MODE HOLD
+    set eco::stale_nets [eco::changed_nets $round_start]
+    eco::read_mode shift
+    repair_timing_helper -hold -hold_margin $eco_hold_margin
+
+    # FUNC SETUP AGAIN
+    set eco::stale_nets [eco::changed_nets $round_start]
+    eco::read_mode func
+    repair_timing_helper -setup -max_iterations 100
+
+    # LEGALISATION
+    lassign $round_start cells_before
+    set locked [eco::lock $cells_before]
+    set_placement_padding -global -left $eco_padding \
+        -right $eco_padding
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    set_placement_padding -global -left 0 -right 0
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+    eco::unlock $locked $cells_before
+    check_placement -verbose
+
+    foreach name [dict keys $clock_cells] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [dict get $cells_before $name]
+            ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+            utl::error FLW 749 "The ECO changed the clock tree cell $name."
+        }
+    }
+    set changed [eco::changed_nets $round_start]
+    foreach name $changed {
+        if {[dict exists $clock_set $name]} {
+            utl::error FLW 744 "The ECO changed the clock net $name."
+        }
+    }
+    lappend round_notes "round $rounds: [llength $changed] nets changed, none of them a clock net"
+    if {![llength $changed]} {
+        global_route -end_incremental
+        lappend round_notes "round $rounds: the repair commands found no move, so nothing is routed again"
+        break
+    }
+
+    # ROUTING
+    # Changed nets lose their old wires and are routed again.
+    global_route -end_incremental \
+        -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
+    eco::clear_wires $changed
+    set guided_down [eco::guide_nets_down $changed]
+    eco::check_guides $changed
+    lappend round_notes "round $rounds: $guided_down changed nets with old met5 guides routed\
+        globally again"
+    eco::route [eco::held_nets $changed $clock_set]
+    lappend round_notes "round $rounds: [drt::detailed_route_num_drvs] routing violations after\
+        detailed routing"
+
+    # ANTENNAS
+    # As in the flow's detailed routing, diodes go in where the new wires add violations, and the
+    # nets that take them are routed again. repair_antennas stops on a dont_touch net (ODB-0373),
+    # and a trunk net routed again here would lose met5, so with a trunk net in violation the ECO
+    # leaves every violation in the report. Other clock nets are released for the repair.
+    set antenna_file $::env(REPORTS_DIR)/5_3_eco_antennas_round$rounds.log
+    set antennas [check_antennas -report_file $antenna_file]
+    set new_antenna_nets {}
+    set trunk_antenna_nets {}
+    foreach name [eco::antenna_nets $antenna_file $antennas] {
+        if {[eco::is_trunk $name]} {
+            lappend trunk_antenna_nets $name
+        } elseif {$name ni $antenna_nets_before} {
+            lappend new_antenna_nets $name
+        }
+    }
+    if {[llength $trunk_antenna_nets]} {
+        lappend round_notes "round $rounds: antenna violations on trunk nets: $trunk_antenna_nets"
+    }
+    if {[llength $new_antenna_nets] && ![llength $trunk_antenna_nets]} {
+        set released {}
+        foreach net $held_nets {
+            if {![eco::is_trunk [$net getName]]} {
+                $net setDoNotTouch 0
+                lappend released $net
+            }
+        }
+        set before_diodes [eco::snapshot]
+        set locked [eco::lock [lindex $before_diodes 0]]
+        repair_antennas
+        eco::unlock $locked [lindex $before_diodes 0]
+        foreach net $released {
+            $net setDoNotTouch 1
+        }
+        set diode_nets [eco::changed_nets $before_diodes]
+        eco::clear_wires $diode_nets
+        eco::guide_nets_down $diode_nets
+        eco::check_guides $diode_nets
+        lappend changed {*}$diode_nets
+        eco::route [eco::held_nets $changed $clock_set]
+        lappend round_notes "round $rounds: new antenna violations on $new_antenna_nets,\
+            [llength $diode_nets] nets took diodes and were routed again,\
+            [drt::detailed_route_num_drvs] routing violations"
+    } elseif {[llength $new_antenna_nets]} {
+        lappend round_notes "round $rounds: new antenna violations on $new_antenna_nets left for\
+            the report, since a trunk net is in violation too"
+    }
+    lappend rerouted {*}$changed
+    foreach name $changed {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [eco::uses_met5 $net]} {
+            utl::error FLW 750 "The rerouted net $name reaches met5."
+        }
+    }
+
+    # AFTER
+    set eco::stale_nets {}
+    eco::extract
+    set failing 0
+    foreach mode {func shift} {
+        eco::read_mode $mode
+        dict set figures $mode round$rounds [eco::measure]
+        puts [eco::figures_line $mode "round $rounds" [dict get $figures $mode round$rounds]]
+        set failing [expr {$failing || [eco::failing [dict get $figures $mode round$rounds]]}]
+    }
+}
+
+# ROUTED DATABASE CHECKS
+if {![design_is_routed -verbose]} {
+    utl::error FLW 746 "The database has open or unrouted nets after the ECO."
+}
+set antennas_after [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log]
+
+foreach net $held_nets {
+    if {![$net isDoNotTouch]} {
+        utl::error FLW 747 "The clock net [$net getName] lost its dont_touch during the ECO."
+    }
+    $net setDoNotTouch 0
+}
+foreach inst $held_cells {
+    $inst setDoNotTouch 0
+}
+
+# CLOCK TREE CHECKS
+set final [eco::snapshot]
+lassign $initial cells_initial nets_initial
+lassign $final cells_final nets_final
+foreach name $clock_nets {
+    if {![dict exists $nets_final $name]
+        || [eco::without_diodes [dict get $nets_final $name]] ne [dict get $nets_initial $name]} {
+        utl::error FLW 752 "The pins of the clock net $name changed during the ECO."
+    }
+}
+set final_wires [eco::wire_shapes]
+
+# The repair never changes a clock net, but the router's repair iterations can still rework the
+# wires of a held clock net next to a new cell or a marker, so every such net is reported.
+set wired {}
+set clock_wired {}
+set trunk_wired {}
+dict for {name shapes} $final_wires {
+    if {![dict exists $initial_wires $name] || [dict get $initial_wires $name] ne $shapes} {
+        lappend wired $name
+        if {[dict exists $clock_set $name]} {
+            lappend clock_wired $name
+            set rule [[$block findNet $name] getNonDefaultRule]
+            if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+                lappend trunk_wired $name
+            }
+        }
+    }
+}
+
+# REPORT
+set inserted {}
+set resized {}
+set removed {}
+dict for {name cell} $cells_final {
+    if {![dict exists $cells_initial $name]} {
+        lappend inserted $name [lindex $cell 0]
+    } elseif {[lindex [dict get $cells_initial $name] 0] ne [lindex $cell 0]} {
+        lappend resized $name [lindex [dict get $cells_initial $name] 0] [lindex $cell 0]
+    }
+}
+dict for {name cell} $cells_initial {
+    if {![dict exists $cells_final $name]} {
+        lappend removed $name [lindex $cell 0]
+    }
+}
+set buffers 0
+foreach {name master} $inserted {
+    if {[[sta::find_liberty_cell $master] is_buffer]} {
+        incr buffers
+    }
+}
+set removed_buffers 0
+foreach {name master} $removed {
+    set cell [sta::find_liberty_cell $master]
+    if {$cell ne "NULL" && [$cell is_buffer]} {
+        incr removed_buffers
+    }
+}
+set unchanged [expr {![llength $inserted] && ![llength $resized] && ![llength $removed]
+    && ![llength $wired]}]
+
+eco::note "ECO on the routed database of $::env(DESIGN_NAME), timed with OpenRCX parasitics"
+eco::note ""
+if {$unchanged} {
+    eco::note "no change: the database is left as it was routed"
+    eco::note ""
+}
+eco::note [format "%-6s %-8s %10s %10s %10s %6s %6s %6s" mode stage "setup WNS" "setup TNS" \
+    "hold WNS" slew cap fanout]
+foreach mode {func shift} {
+    dict for {stage values} [dict get $figures $mode] {
+        eco::note [eco::figures_line $mode [string map {round "round "} $stage] $values]
+    }
+}
+eco::note ""
+eco::note $clock_line
+foreach line $round_notes {
+    eco::note $line
+}
+eco::note "rounds: $rounds"
+eco::note "inserted buffers: $buffers"
+eco::note "inserted other cells: [expr {[llength $inserted] / 2 - $buffers}]"
+eco::note "resized instances: [expr {[llength $resized] / 3}]"
+eco::note "removed buffers: $removed_buffers"
+eco::note "removed other cells: [expr {[llength $removed] / 2 - $removed_buffers}]"
+eco::note "nets routed again by the ECO: [llength [lsort -unique $rerouted]]"
+eco::note "nets whose wiring changed: [llength $wired]"
+eco::note "clock nets whose wiring the router changed: [llength $clock_wired],\
+    clock_trunk nets among them: [llength $trunk_wired]"
+eco::note "antenna nets: $antennas_before before, $antennas_after after"
+if {[llength $inserted] || [llength $resized] || [llength $removed] || [llength $clock_wired]} {
+    eco::note ""
+}
+foreach name $clock_wired {
+    eco::note "clock net wiring changed by the router $name"
+}
+foreach {name master} $inserted {
+    eco::note "inserted $name $master"
+}
+foreach {name before after} $resized {
+    eco::note "resized $name $before -> $after"
+}
+foreach {name master} $removed {
+    eco::note "removed $name $master"
+}
