@@ -1,8 +1,8 @@
 # SIGNAL ROUTING
-# The trunk was routed in a session of its own and arrives with FIXED wiring. With met4 as the top
-# layer for the signals the router did not converge at the macro gaps and ends (1,235 markers after
-# 16 passes, run 06), so met5 stays open here and the layer ECO before the fill cells routes again
-# the few signal nets that reach it.
+# The trunk was routed in a session of its own and arrives routed, so the router adds the signals
+# and moves trunk wires only where they meet a marker. With met4 as the top layer for the signals
+# the router did not converge at the macro gaps and ends (1,235 markers after 16 passes, run 06),
+# so met5 stays open here.
 set fixed 0
 foreach net [[ord::get_db_block] getNets] {
     set rule [$net getNonDefaultRule]
