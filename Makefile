@@ -24,7 +24,7 @@ SCRIPTS_floorplan = flow/floorplan_size.tcl flow/floorplan.tcl flow/macro_place.
 SCRIPTS_place = flow/pins.tcl flow/global_place_post.tcl flow/read_data_place.tcl flow/scan_stitch.tcl flow/tie_padding.tcl
 SCRIPTS_cts = flow/cts_setup.tcl flow/clock_trunk.tcl flow/cts_repair.tcl
 SCRIPTS_grt = flow/route.mk flow/route_layers.tcl flow/route_repair.tcl
-SCRIPTS_drt = flow/route_trunk.tcl flow/route_detail.tcl flow/eco.tcl flow/fill_keepout.tcl
+SCRIPTS_drt = flow/detail_route.mk flow/route_trunk.tcl flow/route_detail.tcl flow/route_antennas.tcl flow/eco.tcl flow/fill_keepout.tcl
 
 .PHONY: FORCE
 $(FLOW_WORK)/%.digest: FORCE

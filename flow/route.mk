@@ -4,19 +4,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 
-# DETAILED ROUTE
-# The router reached its last few markers within ten passes in run 05 and spent fifty more on
-# them, and the antenna rounds after it each route again, so both are bounded.
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_detail.tcl
-export DETAILED_ROUTE_ARGS = -droute_end_iter 20 -drc_report_iter_step 5 -verbose 1
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
-
-# LAYER ECO
-# Signal nets that the detailed router took to met5 are routed again with met4 on top, in the fill
-# cells' session, which loads the routed database before any router has read a layer range.
-export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
-
-# FINISH
-export USE_FILL = 1
-export KLAYOUT_TECH_FILE = $(MACRO_VIEWS)/sky130hd.lyt
-export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/fill_keepout.tcl
+# The detailed routing, ECO and finishing settings have a file of their own, so that a change to
+# them leaves the global routes as they are.
+include $(FLOW_DIR)/detail_route.mk

@@ -1,0 +1,18 @@
+# DETAILED ROUTE
+# The router reached its last few markers within ten passes in run 05 and spent fifty more on
+# them, and the antenna rounds after it each route again, so both are bounded.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_detail.tcl
+export DETAILED_ROUTE_ARGS = -droute_end_iter 20 -drc_report_iter_step 5 -verbose 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_antennas.tcl
+
+# ECO
+# The ECO on the routed database runs in the fill cells' session, which loads the routed database
+# before any router has read a layer range, so that its own detailed routing takes met4 as the top
+# layer.
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
+
+# FINISH
+export USE_FILL = 1
+export KLAYOUT_TECH_FILE = $(MACRO_VIEWS)/sky130hd.lyt
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/fill_keepout.tcl
