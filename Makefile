@@ -24,7 +24,7 @@ SCRIPTS_floorplan = flow/floorplan_size.tcl flow/floorplan.tcl flow/macro_place.
 SCRIPTS_place = flow/pins.tcl flow/global_place_post.tcl flow/read_data_place.tcl flow/scan_stitch.tcl flow/tie_padding.tcl
 SCRIPTS_cts = flow/cts_setup.tcl flow/clock_trunk.tcl flow/cts_repair.tcl
 SCRIPTS_grt = flow/route.mk flow/route_layers.tcl flow/route_repair.tcl
-SCRIPTS_drt = flow/detail_route.mk flow/route_trunk.tcl flow/route_detail.tcl flow/route_antennas.tcl flow/eco.tcl flow/fill_keepout.tcl
+SCRIPTS_drt = flow/detail_route.mk flow/route_detail.tcl flow/route_antennas.tcl flow/eco.tcl flow/fill_keepout.tcl
 
 .PHONY: FORCE
 $(FLOW_WORK)/%.digest: FORCE
@@ -52,10 +52,8 @@ $(FLOW_WORK)/grt.stamp: $(FLOW_WORK)/grt.digest $(FLOW_WORK)/cts.stamp
 	$(ORFS) clean_route clean_finish
 	touch $@
 
-# Detailed routing starts again from the global routes kept before the trunk was routed.
 $(FLOW_WORK)/drt.stamp: $(FLOW_WORK)/drt.digest $(FLOW_WORK)/grt.stamp
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route* $(RESULTS)/6_*
-	if [ -f $(GLOBAL_ROUTES) ]; then mv $(GLOBAL_ROUTES) $(RESULTS)/5_1_grt.odb; fi
 	$(ORFS) clean_finish
 	touch $@
 
@@ -90,21 +88,7 @@ cts: views $(FLOW_WORK)/cts.stamp
 grt: views $(FLOW_WORK)/grt.stamp
 	$(ORFS) grt
 
-# The detailed router takes one layer range per session, so the clock trunk is routed in a session
-# of its own with met5 open, and its fixed wiring goes back into the global-route database for the
-# flow's detailed routing of the signals. The global routes without it are kept beside it.
-GLOBAL_ROUTES = $(RESULTS)/5_1_grt_global.odb
-
 route: grt $(FLOW_WORK)/drt.stamp
-	if [ ! -f $(GLOBAL_ROUTES) ]; then \
-		cp $(RESULTS)/5_1_grt.odb $(GLOBAL_ROUTES) && \
-		GLOBAL_ROUTES=$(GLOBAL_ROUTES) TRUNK_ROUTES=$(RESULTS)/5_1_grt.odb \
-		REPORTS_DIR=$(FLOW_WORK)/reports/sky130hd/yellowhammer_ssp/base \
-		openroad -no_init -no_splash -threads 8 -exit flow/route_trunk.tcl \
-		> $(FLOW_WORK)/logs/sky130hd/yellowhammer_ssp/base/5_1_trunk.log 2>&1 \
-		|| { mv $(GLOBAL_ROUTES) $(RESULTS)/5_1_grt.odb; \
-		tail -20 $(FLOW_WORK)/logs/sky130hd/yellowhammer_ssp/base/5_1_trunk.log; exit 1; }; \
-	fi
 	$(ORFS) route
 
 gds: route

@@ -309,10 +309,8 @@ proc eco::clear_wires {names} {
     }
 }
 
-# The incremental global router keeps the old route of a changed net while its pins stay in their
-# gcells, and some old routes run on met5. Those nets are routed globally again on their own, with
-# met4 as the top layer for every net. That limit can't be set for the incremental pass, which
-# then fails on the met5 wires of the nets it releases.
+# A changed net with guides on met5, which the ECO's detailed routing refuses, is routed globally
+# again with met4 on top.
 proc eco::guide_nets_down {names} {
     variable block
     set high {}
@@ -523,7 +521,6 @@ if {$failing} {
 while {$failing && $rounds < $max_rounds} {
     incr rounds
     set round_start [eco::snapshot]
-    global_route -start_incremental
 
     # FUNC REPAIR
     eco::read_mode func
@@ -568,15 +565,28 @@ while {$failing && $rounds < $max_rounds} {
     }
     lappend round_notes "round $rounds: [llength $changed] nets changed, none of them a clock net"
     if {![llength $changed]} {
-        global_route -end_incremental
         lappend round_notes "round $rounds: the repair commands found no move, so nothing is routed again"
         break
     }
 
     # ROUTING
     # Changed nets lose their old wires and are routed again.
-    global_route -end_incremental \
+    # The global routes kept in the database miss the pins of the diodes that went in after
+    # detailed routing, and the incremental router stopped on them (GRT-0703, run 07), so every net
+    # is routed globally again, with the trunk rule off as in global routing. The router follows
+    # the new guides only for the changed nets, whose wiring is removed.
+    set trunk_rule [$block findNonDefaultRule clock_trunk]
+    set trunk_nets [lmap net [$block getNets] {
+        expr {[$net getNonDefaultRule] eq $trunk_rule ? $net : [continue]}
+    }]
+    foreach net $trunk_nets {
+        $net setNonDefaultRule NULL
+    }
+    global_route -allow_congestion -congestion_iterations 30 \
         -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
+    foreach net $trunk_nets {
+        $net setNonDefaultRule $trunk_rule
+    }
     eco::clear_wires $changed
     set guided_down [eco::guide_nets_down $changed]
     eco::check_guides $changed
