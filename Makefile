@@ -65,12 +65,14 @@ $(FLOW_WORK)/views/$(SRAM)_TT_1p8V_25C.lib: flow/macro_views.py
 		--lib $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib --lef $(SRAM_KIT)/lef/$(SRAM).lef
 
 # The platform's stream setup leaves the database's metal fill (met1.FILL to met5.FILL) out of its
-# layer map, so the GDS would lack it. A run-time copy maps it to the kit's fill datatype 28.
-FILL_LAYERS = 'met1.FILL : 68/28';'met2.FILL : 69/28';'met3.FILL : 70/28';'met4.FILL : 71/28';'met5.FILL : 72/28';
+# layer map, so the GDS would lack it. A run-time copy maps it to the kit's fill layers, which are
+# the metal mask layers with datatype 28 (run 07's sign-off named them after a first map to the
+# drawing layers' numbers failed gds/wires).
+FILL_LAYERS = 'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28';
 $(FLOW_WORK)/views/sky130hd.lyt: $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 	@mkdir -p $(@D)
 	sed "s|layer_map('areaid.analog|layer_map($(FILL_LAYERS)'areaid.analog|" $< > $@.new
-	grep -q "met5.FILL : 72/28" $@.new
+	grep -q "met5.FILL : 59/28" $@.new
 	mv $@.new $@
 
 synth: views $(FLOW_WORK)/synth.stamp

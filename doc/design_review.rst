@@ -125,8 +125,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - C5
      - The platform's stream setup has no layer for the database's metal fill, so the GDS lacked it and LVS found the wires different.
      - blocks sign-off
-     - A run-time copy of the setup maps met1.FILL to met5.FILL to datatype 28.
-     - sign-off drc and lvs gds/wires; all 917,687 fill shapes of run 05's DEF streamed
+     - A run-time copy of the setup maps met1.FILL to met5.FILL to the kit's fill layers (36, 41, 34, 51 and 59, datatype 28). A first map to the drawing layers' numbers (68 to 72) still failed gds/wires in run 07.
+     - sign-off lvs gds/wires (run 07 failed on the first map; the corrected map is not yet signed off)
    * - C6
      - Routed alone with met5 open, the trunk still takes 13,357 um of met1 to met3 beyond its pin-access stubs, mostly east-west met3 runs, because the double-width rule covers only met4 and met5; held to met4 and met5 it does not route.
      - blocks sign-off
