@@ -105,8 +105,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - C1
      - The detailed router reads its layer range once per session. With met5 open for the clock trunk, 118 signal nets took met5 in run 05, several of them down onto SRAM address pins, which broke the antenna rule on 8 nets and drew diodes onto the address nets.
      - blocks sign-off
-     - The trunk is routed in a session of its own and held as FIXED wiring, and the signals are routed after it with met4 as the top layer.
-     - ``scripts/check_clock.py`` signal layers; run 06 (no signal wire on met5, routing unfinished)
+     - None yet, after three attempts (runs 05 to 07): with met4 as the top layer the signals do not converge at the 60 um macro gaps, since met4 is closed over the SRAMs. Every net routes in one session with met5 open, and the global routes keep signals on met1 to met4, which left 34 nets on met5 in run 07. Wider macro gaps are the fix that the floorplan needs.
+     - ``scripts/check_clock.py`` signal layers; run 07
    * - C2
      - The register behind each SRAM read-data pin was placed up to 90 um away, which loaded the pin with up to 100 fF against its 27.6 fF.
      - blocks sign-off
@@ -132,3 +132,23 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - blocks sign-off
      - None yet, after three attempts (run 06 record).
      - ``scripts/check_clock.py`` trunk layers
+   * - C7
+     - A trunk routed in a pass of its own and held as FIXED wiring kept its met1 pin-access wires beside signal pins, and the detailed router stalled at about 500 markers against them (run 07).
+     - blocks sign-off
+     - The trunk pass was dropped (below).
+     - run 07 record
+   * - C8
+     - Left ROUTED, the same trunk came out of the detailed router with pieces cut out of 43 nets (a 190 um met4 riser reduced to a point), which sign-off found as opens, partial parasitics and Min_Area markers.
+     - blocks sign-off
+     - Every net routes in one session again, as in run 05.
+     - sign-off routing opens, lvs opens, parasitics (next run)
+   * - C9
+     - Antenna repair on the global routes adds jumpers, and the routes were then rebuilt from the start, which dropped them, so 563 nets broke the rule after detailed routing; the flow's own rounds then stopped in the global router (GRT-0183) on the trunk rule.
+     - blocks sign-off
+     - Two rounds after detailed routing with the trunk rule taken off while diodes go in (24 nets left). Rebuilding the routes before antenna repair left 5 violations on the global routes and 237 after detailed routing in a trial, but its overflow cannot be read yet.
+     - sign-off antenna, run 07
+   * - C10
+     - The ECO's incremental global routing stopped on the pins of diodes added after detailed routing (GRT-0703).
+     - blocks sign-off
+     - The ECO routes every net globally again before routing the changed nets; it then stopped on DRT-0206 on run 07's database with its cut trunk nets, so it is not yet proven.
+     - run 07 record

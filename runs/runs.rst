@@ -69,3 +69,12 @@ Figures are at the slow corner unless marked. Setup and hold are WNS in ns.
      - 1,235 markers after 16 of 20 passes (stopped), no signal wire on met5
      - not measured
      - 06-routing-layers.rst
+   * - 07
+     - GDS and full sign-off (new placement, trunk pass, no ECO)
+     - -0.181 (func, extracted)
+     - -1.382
+     - +0.377 ss, +0.043 ff (both modes)
+     - 36 edges over by one at one macro edge, none elsewhere
+     - 43 opens and 131 Min_Area and Min_Width markers on cut trunk nets; DRC deck in the record
+     - 452,951 without fill, decap and tap cells
+     - 07-closure-eco.rst
