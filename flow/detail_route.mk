@@ -9,9 +9,8 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_antennas.tcl
 # ECO
 # The ECO on the routed database (flow/eco.tcl) runs in the fill cells' session, which loads the
 # routed database before any router has read a layer range, so that its own detailed routing takes
-# met4 as the top layer. It is off here: it has not yet run on a whole database routed in one
-# session, and a failed ECO would leave no GDS. Setting the hook to flow/eco.tcl turns it on.
-export PRE_FILLCELL_TCL =
+# met4 as the top layer.
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
 
 # FINISH
 export USE_FILL = 1
