@@ -7,10 +7,14 @@ RESULTS = $(FLOW_WORK)/results/sky130hd/yellowhammer_ssp/base
 SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 
+# The platform's configuration sets KLAYOUT_TECH_FILE after the design's and so overrides it (run
+# 08 streamed its fill with the platform's setup), so the stream setup with the fill layers is
+# given on the command line, which the platform cannot override.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
-	WORK_HOME=$(CURDIR)/$(FLOW_WORK)
+	WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+	KLAYOUT_TECH_FILE=$(CURDIR)/$(FLOW_WORK)/views/sky130hd.lyt
 
 .PHONY: views synth floorplan place cts grt route gds ci-flow floorplan-cases clean-flow
 
@@ -67,7 +71,8 @@ $(FLOW_WORK)/views/$(SRAM)_TT_1p8V_25C.lib: flow/macro_views.py
 # The platform's stream setup leaves the database's metal fill (met1.FILL to met5.FILL) out of its
 # layer map, so the GDS would lack it. A run-time copy maps it to the kit's fill layers, which are
 # the metal mask layers with datatype 28 (run 07's sign-off named them after a first map to the
-# drawing layers' numbers failed gds/wires).
+# drawing layers' numbers failed gds/wires). Streaming run 08's final DEF with this copy put the
+# fill on 41/28, 34/28, 51/28 and 59/28.
 FILL_LAYERS = 'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28';
 $(FLOW_WORK)/views/sky130hd.lyt: $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 	@mkdir -p $(@D)

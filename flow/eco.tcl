@@ -16,7 +16,7 @@ namespace eval eco {
     variable spef {}
     variable stale_nets {}
 }
-file delete $eco::report
+file delete $eco::report {*}[glob -nocomplain $::env(REPORTS_DIR)/5_3_eco_*.paths]
 
 proc eco::note {line} {
     variable report
@@ -105,6 +105,15 @@ proc eco::measure {} {
         slew [sta::max_slew_violation_count] \
         cap [sta::max_capacitance_violation_count] \
         fanout $fanout]
+}
+
+# The worst setup and hold paths of a mode at a stage, for the report's reader.
+proc eco::paths {mode stage} {
+    set file $::env(REPORTS_DIR)/5_3_eco_${mode}_${stage}.paths
+    foreach side {max min} {
+        report_checks -path_delay $side -group_path_count 3 -format full_clock_expanded \
+            -fields {slew cap input_pins fanout} -digits 3 >> $file
+    }
 }
 
 proc eco::failing {figures} {
@@ -435,6 +444,7 @@ set clock_nets {}
 foreach mode {func shift} {
     eco::read_mode $mode
     dict set figures $mode before [eco::measure]
+    eco::paths $mode before
     puts [eco::figures_line $mode before [dict get $figures $mode before]]
     lappend clock_nets {*}[eco::clock_nets]
 }
@@ -658,6 +668,7 @@ while {$failing && $rounds < $max_rounds} {
     foreach mode {func shift} {
         eco::read_mode $mode
         dict set figures $mode round$rounds [eco::measure]
+        eco::paths $mode round$rounds
         puts [eco::figures_line $mode "round $rounds" [dict get $figures $mode round$rounds]]
         set failing [expr {$failing || [eco::failing [dict get $figures $mode round$rounds]]}]
     }
@@ -685,7 +696,8 @@ lassign $initial cells_initial nets_initial
 lassign $final cells_final nets_final
 foreach name $clock_nets {
     if {![dict exists $nets_final $name]
-        || [eco::without_diodes [dict get $nets_final $name]] ne [dict get $nets_initial $name]} {
+        || [eco::without_diodes [dict get $nets_final $name]]
+        ne [eco::without_diodes [dict get $nets_initial $name]]} {
         utl::error FLW 752 "The pins of the clock net $name changed during the ECO."
     }
 }

@@ -14,10 +14,12 @@ foreach net [$block getNets] {
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze.log {*}$::env(DETAILED_ROUTE_ARGS)]
 
+# Run 08 went from 540 violations to 99 and then 32 in two rounds, each about seven minutes with
+# its detailed routing, so four rounds are made.
 set instances [llength [$block getInsts]]
 set violations [check_antennas]
 utl::info FLW 770 "$violations antenna violations after detailed routing."
-for {set round 1} {$round <= 2 && $violations} {incr round} {
+for {set round 1} {$round <= 4 && $violations} {incr round} {
     foreach net $trunk_nets {
         $net setNonDefaultRule NULL
     }
