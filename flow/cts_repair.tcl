@@ -78,6 +78,12 @@ read_constraints 1
 # slew on the staging gate's enable), so those nets are buffered before timing repair.
 repair_design_helper
 
+# SETUP MARGIN
+# On run 08's routed database sign-off read 0.083 ns less setup slack than the flow's own timing
+# (-0.058 against +0.025 ns, at the same clock-gate enables), and this stage had ended at +0.021 ns
+# with no margin, so setup is repaired here to 0.15 ns. The later stages repair to zero.
+set ::env(SETUP_SLACK_MARGIN) 0.15
+
 # The read pointer path through the lane to the template read enables is longer than the period,
 # so setup repair stops after a bounded number of moves there.
 repair_timing_helper -setup -max_iterations 500
@@ -94,6 +100,7 @@ estimate_parasitics -placement
 repair_timing_helper -hold
 read_constraints 1
 repair_timing_helper -setup -max_iterations 100
+unset ::env(SETUP_SLACK_MARGIN)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
