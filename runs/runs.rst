@@ -78,3 +78,12 @@ Figures are at the slow corner unless marked. Setup and hold are WNS in ns.
      - 43 opens and 131 Min_Area and Min_Width markers on cut trunk nets; DRC deck in the record
      - 452,951 without fill, decap and tap cells
      - 07-closure-eco.rst
+   * - 08
+     - ``make signoff`` from a clean clone (bc713f9), every net in one routing session; the ECO tried on its database (816a45d)
+     - -0.058 (func, extracted)
+     - -0.267
+     - +0.442 ss, +0.065 ff (func); +0.468 ss, +0.098 ff (shift)
+     - 36 edges over by one at one macro edge, none elsewhere
+     - 0 opens, 0 router and 0 deck markers; fill missing from the GDS
+     - 452,951 without fill, decap and tap cells
+     - 08-one-session-route.rst

@@ -5,7 +5,9 @@ import sys
 import klayout.db as db
 
 KEEPOUT_FRACTION = 0.2
-METAL_LAYERS = {"li1": 67, "met1": 68, "met2": 69, "met3": 70, "met4": 71, "met5": 72}
+# Metal fill belongs on the kit's fill layers: each metal's mask layer with datatype 28 (sign-off's
+# gds/wires item names them).
+FILL_LAYERS = {"met1": 36, "met2": 41, "met3": 34, "met4": 51, "met5": 59}
 FILL_DATATYPE = 28
 
 
@@ -51,14 +53,14 @@ def main():
 
     # METAL FILL
     fills = {}
-    for name, number in METAL_LAYERS.items():
+    for name, number in FILL_LAYERS.items():
         index = layout.find_layer(number, FILL_DATATYPE)
         if index is not None:
             fills[name] = sum(1 for _ in top.begin_shapes_rec(index).each())
     total = sum(fills.values())
     summary = ", ".join(f"{name} {count}" for name, count in fills.items()) or "none"
-    if database_fills and not total:
-        failures.append(f"the database holds {database_fills} fill shapes and the GDS none on datatype {FILL_DATATYPE}")
+    if total != database_fills:
+        failures.append(f"the database holds {database_fills} fill shapes and the GDS {total} on the kit's fill layers")
 
     # KEEP-OUT
     # The die boundary (235/4) spans the keep-out by definition. Shapes on layers outside the kit's
