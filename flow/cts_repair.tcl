@@ -73,19 +73,10 @@ foreach clock {axi_clk afe_clk} {
 }
 read_constraints 1
 
-# ENABLE NETS AND LONG WIRES
+# ENABLE NETS
 # The clock gate copies share their gates' enable nets, which then drive up to 15 gates (4.7 ns of
 # slew on the staging gate's enable), so those nets are buffered before timing repair.
-#
-# In run 08 the 1,696 pins over the 1.0 ns slew limit at ss sat on 278 nets, most of them two-pin
-# nets of 440 to 1,000 um across a macro row, which antenna repair had loaded with up to 58 diodes.
-# Every wire longer than 500 um is buffered, so that such a net is cut in pieces that need fewer
-# diodes and meet the slew limit with them.
-set design_args [list -verbose -max_wire_length 500]
-append_env_var design_args CAP_MARGIN -cap_margin 1
-append_env_var design_args SLEW_MARGIN -slew_margin 1
-append_env_var design_args MATCH_CELL_FOOTPRINT -match_cell_footprint 0
-log_cmd repair_design {*}$design_args
+repair_design_helper
 
 # SETUP MARGIN
 # On run 08's routed database sign-off read 0.083 ns less setup slack than the flow's own timing

@@ -5,12 +5,7 @@
 # reroutes during repair may overflow for a while.
 global_route -start_incremental -allow_congestion
 estimate_parasitics -global_routing
-# Wires longer than 500 um are buffered, as after the clock tree.
-set design_args [list -verbose -max_wire_length 500]
-append_env_var design_args CAP_MARGIN -cap_margin 1
-append_env_var design_args SLEW_MARGIN -slew_margin 1
-append_env_var design_args MATCH_CELL_FOOTPRINT -match_cell_footprint 0
-log_cmd repair_design {*}$design_args
+repair_design_helper
 repair_timing_helper -setup -max_iterations 300
 repair_timing_helper -hold
 
