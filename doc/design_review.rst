@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each looking for one kind of fault: ordinary operation, limits and mode changes, and budgets. Each finding below was shown with a failing case, and the plan was changed before the RTL was written. A second review of the plan added findings S1 to S6. No requirement was eased.
+The plan was checked before design work in three passes, each made from the requirements and the plan alone and each looking for one kind of fault: ordinary operation, limits and mode changes, and budgets. Each finding below was shown with a failing case, and the plan was changed before the RTL was written. A second check of the plan added findings S1 to S6, and the closure runs added C1 onwards. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -125,8 +125,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - C5
      - The platform's stream setup has no layer for the database's metal fill, so the GDS lacked it and LVS found the wires different.
      - blocks sign-off
-     - A run-time copy of the setup maps met1.FILL to met5.FILL to the kit's fill layers (36, 41, 34, 51 and 59, datatype 28). A first map to the drawing layers' numbers (68 to 72) still failed gds/wires in run 07.
-     - sign-off lvs gds/wires (run 07 failed on the first map; the corrected map is not yet signed off)
+     - A run-time copy of the setup maps met1.FILL to met5.FILL to the kit's fill layers (36, 41, 34, 51 and 59, datatype 28). A first map to the drawing layers' numbers (68 to 72) failed gds/wires in run 07, and in run 08 the copy was never read, because the platform's configuration sets KLAYOUT_TECH_FILE after the design's; the Makefile now gives it on the command line.
+     - sign-off lvs and drc gds/wires; the hand-off GDS check (``scripts/handoff_gds.py``) counts the fill on the kit's fill layers against the database
    * - C6
      - Routed alone with met5 open, the trunk still takes 13,357 um of met1 to met3 beyond its pin-access stubs, mostly east-west met3 runs, because the double-width rule covers only met4 and met5; held to met4 and met5 it does not route.
      - blocks sign-off
@@ -141,14 +141,29 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Left ROUTED, the same trunk came out of the detailed router with pieces cut out of 43 nets (a 190 um met4 riser reduced to a point), which sign-off found as opens, partial parasitics and Min_Area markers.
      - blocks sign-off
      - Every net routes in one session again, as in run 05.
-     - sign-off routing opens, lvs opens, parasitics (next run)
+     - sign-off routing opens, lvs opens, parasitics: none in run 08
    * - C9
      - Antenna repair on the global routes adds jumpers, and the routes were then rebuilt from the start, which dropped them, so 563 nets broke the rule after detailed routing; the flow's own rounds then stopped in the global router (GRT-0183) on the trunk rule.
      - blocks sign-off
      - Two rounds after detailed routing with the trunk rule taken off while diodes go in (24 nets left). Rebuilding the routes before antenna repair left 5 violations on the global routes and 237 after detailed routing in a trial, but its overflow cannot be read yet.
      - sign-off antenna, run 07
    * - C10
-     - The ECO's incremental global routing stopped on the pins of diodes added after detailed routing (GRT-0703).
+     - The ECO's incremental global routing stopped on the pins of diodes added after detailed routing (GRT-0703), and on run 08's database its detailed routing reworked the wiring of 143 clock nets beside its new cells, which took func setup from +0.025 to -0.474 ns in its own timing.
      - blocks sign-off
-     - The ECO routes every net globally again before routing the changed nets; it then stopped on DRT-0206 on run 07's database with its cut trunk nets, so it is not yet proven.
-     - run 07 record
+     - None yet: the stage stays in ``flow/eco.tcl`` with its hook empty, after three databases (runs 05, 07 and 08). Marking held wiring FIXED does not keep the router off it, so an ECO here must size and buffer without rerouting clock wiring.
+     - run 08 record
+   * - C11
+     - Sign-off read 0.083 ns less setup slack than the flow's own timing on the same routed database (run 08: -0.058 against +0.025 ns on clock-gate enables), and the clock-tree stage repaired setup to zero.
+     - blocks sign-off
+     - Setup is repaired to a 0.15 ns margin at the clock-tree stage (d3d6d1d).
+     - sign-off slack, run 09
+   * - C12
+     - Two-pin nets of 440 to 1,000 um across a macro row gathered up to 58 antenna diodes, and 1,696 pins, most of them those diodes, broke the 1.0 ns slew limit at ss (run 08).
+     - blocks sign-off
+     - None yet. Buffering every wire longer than 500 um at the clock-tree and global-route repairs (2db91d4) put 1,401 buffers on 989 nets, and the first global route then overflowed by 1,245 (met1 1,004) in the strips north of the state row and east of template row 1, where those buffers were legalised (run 10), so the change was taken out again. Buffers at the SRAM pins had overflowed global routing the same way (run 06, C3).
+     - sign-off electrical slew and antenna
+   * - C13
+     - The hand-off check of the GDS looked for fill on the drawing layers' numbers with datatype 28 and passed if any was there.
+     - weakens a check
+     - It counts the fill on the kit's fill layers and requires the database's count; it fails on run 08's GDS (0 of 951,841) and passes on run 08's DEF streamed with the project's setup.
+     - ``make handoff``
