@@ -87,3 +87,21 @@ Figures are at the slow corner unless marked. Setup and hold are WNS in ns.
      - 0 opens, 0 router and 0 deck markers; fill missing from the GDS
      - 452,951 without fill, decap and tap cells
      - 08-one-session-route.rst
+   * - 09
+     - release 1.0: ``make signoff`` from a clean clone (d3d6d1d), setup margin at the clock tree, fill streamed, four antenna rounds
+     - +0.003 (func, extracted)
+     - 0.000
+     - +0.460 ss, +0.061 ff (func); +0.500 ss, +0.098 ff (shift)
+     - 14 edges over by one at macro edges, none elsewhere
+     - 0 router and 0 deck markers; DRC and LVS pass
+     - 452,931 without fill, decap and tap cells
+     - 09-release.rst
+   * - 10
+     - global route: every wire over 500 um buffered (2db91d4), stopped
+     - +0.070 at the clock tree (flow's timing)
+     - not reached
+     - not reached
+     - 1,245 at the first global route (met1 1,004)
+     - not routed
+     - 1,401 buffers more at the clock tree
+     - 09-release.rst
