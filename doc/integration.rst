@@ -6,7 +6,7 @@ yellowhammer-ssp integration notes
 Views
 -----
 
-``make handoff`` builds the views from the final database into ``build/handoff/`` and then reads each one back with a tool that consumes it. A view that is missing, that fails to read, or whose check fails stops the target with an error. ``make handoff-doc`` also copies the generated tables that these notes include into ``doc/``.
+``make handoff`` builds the views from the final database into ``build/handoff/`` and then reads each one back with a tool that consumes it. The views of release 1.0 are those of run 09 (commit d3d6d1d), built by ``make -j2 handoff`` on that run's database, and the tables below come from them. A view that is missing, that fails to read, or whose check fails stops the target with an error. ``make handoff-doc`` also copies the generated tables that these notes include into ``doc/``.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +16,7 @@ Views
      - read back by
    * - ``yellowhammer_ssp.gds``
      - the flow's final GDS with its metal fill
-     - KLayout: one top cell of the block's name and size, fill shapes on datatype 28 wherever the database has fill, no shape of a kit layer in the keep-out
+     - KLayout: one top cell of the block's name and size, as many fill shapes on the kit's fill layers (met1 to met5 as 36, 41, 34, 51 and 59, datatype 28) as the database holds, no shape of a kit layer in the keep-out
    * - ``yellowhammer_ssp.lef``
      - abstract: pins, routing obstructions and the rectilinear outline
      - OpenROAD: pins against the database, obstructions and outline exactly the die without the keep-out
@@ -68,12 +68,12 @@ Power
 
 The block's supply pins are its met5 straps (VDD and VSS, listed under the pins above), which run east-west across the die except the keep-out. sky130 has no layer above met5, so the top cannot reach the straps from above. It feeds them at their ends: every strap reaches the west edge, and the straps below the keep-out also reach the east edge. The top joins each strap end with met5 of its own at the block's edge, from a ring or straps around the block. The straps beside the keep-out end at x = 2,264 um and can be fed from the west edge only.
 
-Sign-off's static IR analysis holds every met5 strap at the rail voltage over its whole length, because the straps are the block's pins, and the top must feed every strap to match that. In run 05 it found 0.02% on VDD and on VSS (0.39 mV) at the workload. The drop along each strap, from the point where the top feeds it, is therefore not in the block's figure.
+Sign-off's static IR analysis holds every met5 strap at the rail voltage over its whole length, because the straps are the block's pins, and the top must feed every strap to match that. In run 09 (the release run, commit d3d6d1d) it found 0.022% on VDD and on VSS (0.388 mV) at the workload. The drop along each strap, from the point where the top feeds it, is therefore not in the block's figure.
 
 The 2% per rail is shared, since the drops add:
 
-- The block keeps 0.5% (9 mV) below its straps, with the straps held at the rail as sign-off holds them. Run 05 uses 0.02%.
-- The top has 1.5% (27 mV) from its supply to the strap ends and along the straps. As an estimate from the kit's met5 sheet resistance (0.0285 ohm per square), a 1.6 um strap across the die is about 50 ohm. At 71.1 mW and 1.8 V, about 40 mA shared by about 70 straps per rail is 0.56 mA per strap, which gives about 3.5 mV (0.2%) in the middle of a strap fed at both ends and about 11 mV (0.6%) at the end of a strap fed from the west only. The met4 straps share current between neighbouring met5 straps, so the top's own analysis with the block's straps will find less.
+- The block keeps 0.5% (9 mV) below its straps, with the straps held at the rail as sign-off holds them. Run 09 uses 0.022%.
+- The top has 1.5% (27 mV) from its supply to the strap ends and along the straps. As an estimate from the kit's met5 sheet resistance (0.0285 ohm per square), a 1.6 um strap across the die is about 50 ohm. At 66.9 mW (run 09) and 1.8 V, about 37 mA shared by about 70 straps per rail is 0.53 mA per strap, which gives about 3.3 mV (0.2%) in the middle of a strap fed at both ends and about 11 mV (0.6%) at the end of a strap fed from the west only. The met4 straps share current between neighbouring met5 straps, so the top's own analysis with the block's straps will find less.
 
 Clocks
 ------
@@ -160,4 +160,4 @@ Setup uncertainty is 0.4 ns and hold uncertainty 50 ps, with 0.5 ns more between
 Power at the workload
 ---------------------
 
-Sign-off measured 71.1 mW in run 05, on the sustained workload run of the testbench in the func mode at the typical corner. The SRAMs' part of it comes from their typical-only Liberty, so the figure is an estimate.
+Sign-off measured 66.9 mW in run 09 (commit d3d6d1d), on the sustained workload run of the testbench in the func mode at the typical corner: 34.7 mW in the SRAMs and 29.9 mW in the clock network. The SRAMs' part of it comes from their typical-only Liberty, so the figure is an estimate.

@@ -6,49 +6,60 @@ The block is one flat hard macro in sky130hd (`sky130_fd_sc_hd` with eight `sky1
 
 ![layout](runs/layout.png)
 
-The picture shows the routed GDS of run 07 on met3 to met5: template rows 0 and 1 in the south, the state row beside the empty north-east keep-out, the met4 and met5 power straps, and the logic with its routing in the channels between them.
-
-## Status
-
-The block is **not signed off**, and release 1.0 has not been made. RTL is frozen since run 05, with the outline fixed at 2,832 x 2,023 um (core box (10, 10) to (2,822, 2,013) um, keep-out 566.4 um square). Run 07 (record `runs/07-closure-eco.rst`) is the latest run through GDS and a full `make signoff`: SIGNOFF FAIL. It was made with the scripts of commit 19d239c, without the ECO stage, which stopped on its database. Every failing item stands in `signoff/pending` with its figure and cause.
-
-Closed since run 05, and passing in run 07: shift-mode hold (was -1.100 ns), shift port skew (was 1.619 ns against 1.5 ns) and clock slew (0.404 ns worst at ss against 0.5 ns, was 1.262 ns), after afe_clk was matched to clk and hold was repaired in the shift mode as well.
-
-Open, by class:
-
-- routing: in run 07 the trunk was routed in a pass of its own and the detailed router then cut pieces out of 43 trunk nets, which sign-off finds as opens, partial parasitics and Min_Area markers. Commit 476fc9a routes every net in one session again, as run 05 did;
-- setup in func at ss: -0.181 ns on 12 clock-gate enables, timed with those open clock nets (run 05: -0.041 ns). The ECO stage (`flow/eco.tcl`) that repairs timing, slew and capacitance on the routed database took run 05's database to +0.116 ns and 436 slew pins in the flow's own timing, but stopped on run 07's (the record gives both causes and the fixes);
-- slew (1,688 pins over 1.0 ns at ss) and antennas (24 nets), both at the SRAM address nets that one register drives to up to six macros, with up to 64 diodes on one net;
-- signals on met1 to met4 (34 nets reach met5) and the trunk on met4 and met5 (621 lower wires): three attempts each, recorded; the 60 um macro gaps are the cause of the first;
-- metal fill was streamed to the wrong layers; the map is corrected (the kit's fill layers 41, 34, 51 and 59 with datatype 28) and not yet signed off.
-
-Timing rests on the SRAMs' typical-only Liberty with a 10% derate, so SRAM paths are estimates.
+The picture shows the routed GDS of run 09, the release run, on met3 to met5: template rows 0 and 1 in the south, the state row beside the empty north-east keep-out, the met4 and met5 power straps, and the logic with its routing in the channels between them.
 
 ## Targets and results
 
-| target | specification | measured | run or check |
+Every figure is from run 09, `make signoff` from a clean checkout of commit d3d6d1d with `build/` empty (record `runs/09-release.rst`, sign-off figures `runs/signoff.csv`), unless the row names another run.
+
+| target | specification | measured | check, run 09 (d3d6d1d) |
 |---|---|---|---|
-| core clock | 12.8 ns at ss, 1.60 V, 100 C with aging derates, extracted | setup WNS -0.181 ns (12 endpoints, clock-gate enables, with 43 clock nets open), hold +0.377 ns at ss, +0.043 ns at ff | sign-off, run 07 (19d239c) |
-| shift mode | 20 MHz, hold clean | setup +19.06 ns, hold +0.377 ns at ss, +0.043 ns at ff | sign-off, run 07 (19d239c) |
+| core clock, func | 12.8 ns at ss, 1.60 V, 100 C with aging derates, extracted | setup +0.003 ns at ss (u_regs/enable to a clock-gate enable in u_capture), +3.835 ns at typical, +4.521 ns at ff; hold +0.460 ns at ss, +0.231 ns at typical, +0.061 ns at ff | sign-off slack |
+| shift mode | 20 MHz, hold clean | setup +19.103 ns at ss; hold +0.500 ns at ss, +0.231 ns at typical, +0.098 ns at ff | sign-off slack |
 | detect latency | at most 9 core cycles | 7 cycles, worst of 1,024 strobes | `make latency` (RTL) |
-| throughput | 512 samples per frame | 512 | bench run `test=workload` |
-| cell count | about 37,000 (limit 74,000) | 35,664 after synthesis; 468,095 um2 of cells at GDS against 312,956 um2 after scan replacement, 49.7% of the core with macros against the frozen 46% | sign-off size and placement, run 07 (19d239c) |
-| outline (frozen) | 1.4:1, cells after scan and macros 46% of the core | 2,832 x 2,023 um, 45.97% | run 05 (RTL freeze) |
-| north-east keep-out | a fifth of the width, square, empty | 566.4 um square, no cells, rows, straps, wires, pins or fill | floorplan and clock checks, run 07 (19d239c) |
-| clk port-register skew | 3% of the period or 500 ps | pass in both modes | sign-off clocks, run 07 (19d239c) |
-| clock slew | 0.5 ns at every clock pin, each corner and mode | 0.404 ns worst at ss, 0.253 ns at typical, 0.187 ns at ff, none over, both modes | `scripts/check_clock.py`, run 07 (19d239c) |
-| register clock pins | 150 ps at typical | 135 ps in both modes | `scripts/check_clock.py`, sign-off clocks, run 07 (19d239c) |
-| clock trunks on met4 and met5 at double width | every net above the leaf drivers | 1,231 nets, 37,686 um on met4 and met5, all at double width; 621 wires lower beyond the pin stubs; 43 nets cut open by the detailed router | `scripts/check_clock.py`, sign-off routing, run 07 (19d239c) |
-| signals on met1 to met4 | every signal net | 34 nets reach met5 (25 outside the clock trees) | `scripts/check_clock.py`, `scripts/check_floorplan.py`, run 07 (19d239c) |
-| global routing | no overflow | 0 on every layer before repair; after repair 36 edges over by one at one macro edge, none elsewhere | flow check FLW-0747, run 07 (19d239c) |
-| static IR drop | 2% per rail | 0.022% on VDD and VSS (0.388 mV), fed at every met5 strap | sign-off ir, run 07 (19d239c) |
-| power | | 66.5 mW at the workload, 29.5 mW of it in the clock network (2,240 gates, 1,331 buffers and delay cells) | sign-off power, `scripts/clock_share.py`, run 07 (19d239c) |
-| scan | eight chains, every flop | 788 x 7 and 787, 6,303 flops, shift simulation passes, crossed-chain case rejected | `make scan-cases`, run 07 (19d239c) |
-| bench | twelve runs pass | pass | sign-off bench, run 07 (19d239c) |
-| mutants | at least 85% of the draw and 70% of the control draw | 30 of 30 caught (100%), 20 of 20 control caught (100%) | sign-off mutants, run 07 (19d239c) |
-| coverage | 90% of lines and branches | 650 of 652 lines (99.7%), 266 of 269 branches (98.9%) | sign-off coverage, run 07 (19d239c) |
-| gate-level bench | every run on both netlists | pass | sign-off gatesim, run 07 (19d239c) |
-| equivalence, RTL match, crossings | | pass | sign-off equiv, rtl, crossings, run 07 (19d239c) |
+| throughput | 512 samples per frame | 512 | sign-off bench, run `test=workload` |
+| cell count | about 37,000 (limit 74,000) | 35,664 after synthesis; 468,776 um2 of cells at GDS against 312,956 um2 after scan replacement, 49.7% of the core with macros against the frozen 46% | sign-off size and placement |
+| outline (frozen) | 1.4:1, cells after scan and macros 46% of the core | 2,832 x 2,023 um | sign-off goals; run 05 (RTL freeze) for the 45.97% |
+| north-east keep-out | a fifth of the width, square, empty | 566.4 um square, no cells, rows, straps, wires, pins or fill | floorplan and clock checks; hand-off GDS check |
+| clk port-register skew | 3% of the period or 500 ps | 0.448 ns | sign-off clocks |
+| clock slew | 0.5 ns at every clock pin, each corner and mode | 0.410 ns worst at ss, 0.265 ns at typical, 0.199 ns at ff, none over, 13,498 pins in both modes | `scripts/check_clock.py` |
+| register clock pins | 150 ps at typical | 138 ps | sign-off clocks |
+| data slew and capacitance | 1.0 ns; the cells' capacitance limits | **1,746 pins over 1.0 ns at ss** (worst 1.974 ns), 73 at typical; **2 pins over capacitance** (394.2 fF against 353.4 fF) | sign-off electrical (open) |
+| antennas | none | **8 nets**, all at SRAM input pins | sign-off antenna (open) |
+| clock trunks on met4 and met5 at double width | every net above the leaf drivers | 1,230 nets, 39,205 um on met4 and met5, all at double width; **603 wires lower** beyond the pin stubs | `scripts/check_clock.py` (open) |
+| signals on met1 to met4 | every signal net | **44 nets reach met5** (33 by the floorplan check's count) | `scripts/check_clock.py`, `scripts/check_floorplan.py` (open) |
+| routing, DRC, LVS | no marker | 0 router markers, DRC and LVS pass with the fill in the GDS | sign-off routing, drc, lvs |
+| global routing | no overflow | 14 edges over by one at macro edges after repair, none elsewhere, 0 router markers after detailed routing | flow check FLW-0747 |
+| static IR drop | 2% per rail | 0.022% on VDD and VSS (0.388 mV), fed at every met5 strap | sign-off ir |
+| power | | 66.9 mW at the workload, 29.9 mW of it in the clock network (2,240 gates, 1,331 buffers and delay cells; 18.5% of the standard-cell area) | sign-off power, `scripts/clock_share.py` |
+| scan | eight chains, every flop | 788 x 7 and 787, 6,303 flops, shift simulation passes through every chain, crossed-chain case rejected | `make scan-cases` |
+| bench | twelve runs pass | pass, on the RTL and on both netlists | sign-off bench and gatesim |
+| mutants | at least 85% of the draw and 70% of the control draw | 30 of 30 counted caught (32 drawn, 1 set aside by rule, 1 equivalent), 20 of 20 control caught | sign-off mutants |
+| coverage | 90% of lines and branches | 650 of 652 lines (99.7%), 266 of 269 branches (98.9%) | sign-off coverage |
+| equivalence, RTL match, crossings, structure | | pass | sign-off equiv, rtl, crossings, structure |
+| CI | 20 minutes on a clean clone | 14.0 min at commit 5744413, 12.8 min at f9a143a, with an empty HOME | `.ci/run` |
+
+## Status
+
+**Release 1.0 is commit d3d6d1d, and the block is not signed off.** Its `make signoff` from a clean checkout (run 09, 109 minutes on eight threads while other runs shared the machine) gave:
+
+```
+SIGNOFF FAIL yellowhammer_ssp (not signed off): 26 passed; failed: slack; open: antenna, electrical;
+not applicable: lock, frozen, rebuilt, levels, record
+```
+
+The slack group failed only on the pending row for run 08's setup miss, which the release commit still carried and which nothing failed under: setup and hold pass at every corner in both modes. The row is gone since; on run 09's build `signoff run --only slack,antenna,electrical` with the current `signoff/pending` gives slack PASS. Commits after d3d6d1d change records, documents, `signoff/pending` and the hand-off GDS check only, not the design or the flow's stages, except that commit 2db91d4 tried a wire-length limit that 8d51455 took out again.
+
+Closed, and passing in run 09: setup at ss (was -0.058 ns in run 08, -0.181 ns in run 07), the opens and markers of the trunk routed in a pass of its own (every net now routes in one session), metal fill in the GDS and with it DRC and LVS, read-data capacitance at the SRAM pins, clock slew at every clock pin, shift-mode hold and port skew, parasitics, IR drop and every function, coverage and mutant check.
+
+Open, each in `signoff/pending` with its figure, its attempts and its cause:
+
+- electrical: 1,746 pins over the 1.0 ns slew limit at ss, on long nets that cross a macro row and carry up to 66 antenna diodes, and 2 address buffers of `u_tmpl_2` over their capacitance limit. Buffers at the SRAM pins (run 06) and every wire over 500 um buffered (run 10) both overflowed global routing; the ECO's repair on the routed database (run 08) reworked clock wiring;
+- antenna: 8 nets at SRAM input pins after four rounds of repair on the detailed routes, six of them on met5 down to an address pin;
+- signal layers: 44 nets reach met5, and trunk layers: 603 trunk wires below met4 beyond a pin stub; three attempts each (runs 05 to 07). With met4 closed over the SRAMs, the 60 um macro gaps are the cause, and wider gaps are the change the floorplan needs;
+- the ECO stage: `flow/eco.tcl` stays in the flow with its hook empty. On run 08's routed database its detailed routing reworked 143 clock nets and made setup worse (-0.474 ns), so the last fixes are not made by an ECO on the routed database.
+
+Timing rests on the SRAMs' typical-only Liberty with a 10% derate, so every path through a macro, and the power and IR figures of the macros, are estimates.
 
 ## Documents
 
@@ -85,6 +96,6 @@ make ci
 
 `make ci` runs the reference model's self-test and case check, `signoff run signoff/yellowhammer_ssp.toml --only lock,design,bench,coverage,mutants`, the detect latency and four-state checks, and the flow through global placement with its constraint, floorplan and early sign-off checks. `.ci/run` calls it.
 
-`make signoff` rebuilds every result from a clean checkout to GDS, runs the project's own checks (detect latency, four-state reset, scan shift simulation with its crossed-chain case, floorplan and keep-out, clock slew at every clock pin for each corner and mode, trunk and signal layers) and then the full sign-off. It takes about three and a half hours on eight threads: the flow about two and a half, sign-off with the project's checks about one (58 minutes in run 07).
+`make signoff` rebuilds every result from a clean checkout to GDS, runs the project's own checks (detect latency, four-state reset, scan shift simulation with its crossed-chain case, floorplan and keep-out, clock slew at every clock pin for each corner and mode, trunk and signal layers) and then the full sign-off with `--record`, and fails at the end if any of them failed. It took 91 minutes on eight threads in run 08 with the machine to itself and 109 minutes in run 09 with other runs beside it: about 75 minutes of flow and 30 of checks and sign-off.
 
-`make -j4 handoff` builds the views for the chip's top level from the final database into `build/handoff/` (GDS with fill, abstract LEF, netlists with and without supplies, SPEF at ss and ff, the resolved SDC of each mode and corner, Liberty models of the func mode at ss with the end-of-life derates and at ff) and reads each back; `make handoff-doc` copies its generated pin, clock and scan tables into `doc/`. `doc/integration.rst` describes the set.
+`make -j4 handoff` builds the views for the chip's top level from the final database into `build/handoff/` (GDS with fill, abstract LEF, netlists with and without supplies, SPEF at ss and ff, the resolved SDC of each mode and corner, Liberty models of the func mode at ss with the end-of-life derates and at ff) and reads each back; `make handoff-doc` copies its generated pin, clock and scan tables into `doc/`. `doc/integration.rst` describes the set. Run 09's set was built in 4 minutes 20 seconds.
