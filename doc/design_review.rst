@@ -111,17 +111,17 @@ The plan was checked before design work in three passes, each made from the requ
      - The register behind each SRAM read-data pin was placed up to 90 um away, which loaded the pin with up to 100 fF against its 27.6 fF.
      - blocks sign-off
      - The registers are placed by script in the first two rows outside the macro at their pins.
-     - sign-off electrical capacitance (not yet run on such a placement)
+     - sign-off electrical capacitance: no SRAM read-data pin over its limit in run 09
    * - C3
      - SRAM address nets run from one register to up to six macros whose pins have 0.06 um2 of gate, so antenna repair put up to 96 diodes on one net and its slew reached 3.0 ns.
      - blocks sign-off
-     - None yet. A buffer at each of the 456 SRAM input pins overflowed global routing (2,451 on met1) and was dropped.
-     - sign-off electrical slew and antenna
+     - None yet. A buffer at each of the 456 SRAM input pins overflowed global routing (2,451 on met1) and was dropped (run 06). Run 09 still has 2 address buffers of ``u_tmpl_2`` over their capacitance limit with their diodes; see C12 for the slew.
+     - sign-off electrical slew, capacitance and antenna (open)
    * - C4
      - afe_clk reached its registers 1.8 ns before clk, which the shift mode times as one clock, so shift hold missed by 1.100 ns and shift port skew was 1.619 ns, and hold was repaired in func only.
      - blocks sign-off
      - afe_clk takes clock buffers until it matches clk's mean insertion delay, and hold is repaired in the shift mode as well.
-     - sign-off slack and clocks in the shift mode (not yet run)
+     - sign-off slack and clocks in the shift mode: pass in runs 07 to 09
    * - C5
      - The platform's stream setup has no layer for the database's metal fill, so the GDS lacked it and LVS found the wires different.
      - blocks sign-off
@@ -145,8 +145,8 @@ The plan was checked before design work in three passes, each made from the requ
    * - C9
      - Antenna repair on the global routes adds jumpers, and the routes were then rebuilt from the start, which dropped them, so 563 nets broke the rule after detailed routing; the flow's own rounds then stopped in the global router (GRT-0183) on the trunk rule.
      - blocks sign-off
-     - Two rounds after detailed routing with the trunk rule taken off while diodes go in (24 nets left). Rebuilding the routes before antenna repair left 5 violations on the global routes and 237 after detailed routing in a trial, but its overflow cannot be read yet.
-     - sign-off antenna, run 07
+     - Rounds after detailed routing with the trunk rule taken off while diodes go in: two left 24 nets in run 07 and 32 in run 08, four left 8 in run 09, all at SRAM input pins. Rebuilding the routes before antenna repair left 5 violations on the global routes and 237 after detailed routing in a trial, but its overflow cannot be read yet.
+     - sign-off antenna (open, 8 nets in run 09)
    * - C10
      - The ECO's incremental global routing stopped on the pins of diodes added after detailed routing (GRT-0703), and on run 08's database its detailed routing reworked the wiring of 143 clock nets beside its new cells, which took func setup from +0.025 to -0.474 ns in its own timing.
      - blocks sign-off
@@ -156,7 +156,7 @@ The plan was checked before design work in three passes, each made from the requ
      - Sign-off read 0.083 ns less setup slack than the flow's own timing on the same routed database (run 08: -0.058 against +0.025 ns on clock-gate enables), and the clock-tree stage repaired setup to zero.
      - blocks sign-off
      - Setup is repaired to a 0.15 ns margin at the clock-tree stage (d3d6d1d).
-     - sign-off slack, run 09
+     - sign-off slack: +0.003 ns at ss in run 09
    * - C12
      - Two-pin nets of 440 to 1,000 um across a macro row gathered up to 58 antenna diodes, and 1,696 pins, most of them those diodes, broke the 1.0 ns slew limit at ss (run 08).
      - blocks sign-off
