@@ -59,7 +59,11 @@ Open, each in `signoff/pending` with its figure, its attempts and its cause:
 - signal layers: 44 nets reach met5, and trunk layers: 603 trunk wires below met4 beyond a pin stub; three attempts each (runs 05 to 07). With met4 closed over the SRAMs, the 60 um macro gaps are the cause, and wider gaps are the change the floorplan needs;
 - the ECO stage: `flow/eco.tcl` stays in the flow with its hook empty. On run 08's routed database its detailed routing reworked 143 clock nets and made setup worse (-0.474 ns), so the last fixes are not made by an ECO on the routed database.
 
-Timing rests on the SRAMs' typical-only Liberty with a 10% derate, so every path through a macro, and the power and IR figures of the macros, are estimates.
+Weaknesses that the figures carry:
+
+- setup at ss passes by 3 ps in run 09, so a small change in placement or routing can turn it;
+- timing rests on the SRAMs' typical-only Liberty with a 10% derate, so every path through a macro, and the power and IR figures of the macros, are estimates;
+- the kit's SRAM LEF gives no antenna gate area, and the project's macro view assumes 0.06 um2 on every SRAM input (`flow/macro_views.py`), so the antenna figures at SRAM pins rest on that assumption.
 
 ## Documents
 
