@@ -158,3 +158,46 @@ Run 10 (``make signoff`` from a clean clone of 2db91d4) buffered every wire long
    [ERROR GRT-0116] Global routing finished with congestion.
 
 The congested edges lie in the strip north of the state row between x = 1,000 and 1,400 um and at the east end of template row 1, where the new buffers were legalised beside the macros. Commit 8d51455 takes the limit out again. This is the third attempt at the slew miss, after buffers at the SRAM pins (run 06) and the ECO's repair on the routed database (run 08); each either overflowed global routing or disturbed the clock wiring.
+
+Run 11: wires over 700 um buffered on the global routes
+-------------------------------------------------------
+
+Run 11 moved the wire limit to the repair on the global routes, where the first global route has already placed every net, and raised it to 700 um. It ran ``make signoff`` in a clone of 82d1580 with this change to ``flow/route_repair.tcl`` in the working tree, from synthesis on:
+
+.. code-block:: text
+
+   -repair_design_helper
+   +set design_args [list -verbose -max_wire_length 700]
+   +append_env_var design_args CAP_MARGIN -cap_margin 1
+   +append_env_var design_args SLEW_MARGIN -slew_margin 1
+   +append_env_var design_args MATCH_CELL_FOOTPRINT -match_cell_footprint 0
+   +log_cmd repair_design {*}$design_args
+
+The repair found 738 long wires and inserted 926 buffers in 775 nets. Global routing after repair ended with 16 edges over by one at macro edges and no other overflow, and antenna repair on the global routes put diodes on 388 nets, at most 38 on one (451 and 60 in run 09). Detailed routing reached zero markers, and the antenna rounds went 499, 73, 24, 9, 5 (907 nets with diodes, at most 66). Sign-off's groups that had finished when this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 09
+     - run 11
+   * - slew pins over 1.0 ns at ss / typical
+     - 1,746 / 73, worst 1.974 ns
+     - 742 / 15, worst 4.101 ns at ``u_state_a/u_macro/din0[28]``
+   * - capacitance pins at ss
+     - 2 (``u_tmpl_2`` address buffers)
+     - 2 (``u_lane/_10700_/Y`` 108.1 fF against 50.36 fF, ``u_matcher/place8327/X``)
+   * - antenna nets
+     - 8
+     - 5
+   * - setup WNS func ss
+     - +0.003 ns
+     - -0.145 ns on 17 endpoints, the same clock-gate enables from ``u_regs/enable``
+   * - signal nets above met4 (clock check), trunk wires below met4
+     - 44, 603
+     - 33, 573
+   * - clock slew, worst at ss
+     - 0.410 ns
+     - 0.420 ns
+
+The limit on the global routes fits the routing and more than halves the slew misses, and it cuts antenna violations, but the buffers lengthen the clock-gate enable paths, which the repair after them did not win back (flow's timing on the rebuilt routes -0.104 ns against -0.037 ns in run 09), and it leaves a few new long nets with worse slew. It is not in the flow: the release keeps run 09's setup. The next step on this line is the same limit with setup repaired to a margin after it, as at the clock tree.

@@ -105,3 +105,12 @@ Figures are at the slow corner unless marked. Setup and hold are WNS in ns.
      - not routed
      - 1,401 buffers more at the clock tree
      - 09-release.rst
+   * - 11
+     - GDS and sign-off (slack, electrical, antenna read): wires over 700 um buffered on the global routes, trial in a clone of 82d1580
+     - -0.145 (func, extracted)
+     - -1.139
+     - not read
+     - 16 edges over by one at macro edges, none elsewhere
+     - 0 router markers
+     - 926 buffers more on the global routes
+     - 09-release.rst
