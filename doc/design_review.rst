@@ -160,7 +160,7 @@ The plan was checked before design work in three passes, each made from the requ
    * - C12
      - Two-pin nets of 440 to 1,000 um across a macro row gathered up to 58 antenna diodes, and 1,696 pins, most of them those diodes, broke the 1.0 ns slew limit at ss (run 08).
      - blocks sign-off
-     - None yet. Buffering every wire longer than 500 um at the clock-tree and global-route repairs (2db91d4) put 1,401 buffers on 989 nets, and the first global route then overflowed by 1,245 (met1 1,004) in the strips north of the state row and east of template row 1, where those buffers were legalised (run 10), so the change was taken out again. Buffers at the SRAM pins had overflowed global routing the same way (run 06, C3).
+     - None yet. Buffering every wire longer than 500 um at the clock-tree and global-route repairs (2db91d4) put 1,401 buffers on 989 nets, and the first global route then overflowed by 1,245 (met1 1,004) in the strips north of the state row and east of template row 1, where those buffers were legalised (run 10), so the change was taken out again. Buffers at the SRAM pins had overflowed global routing the same way (run 06, C3). Buffering wires over 700 um on the global routes instead routed cleanly and left 742 slew pins and 5 antenna nets, but setup at ss fell to -0.145 ns (run 11), so it waits for setup repair to a margin after it.
      - sign-off electrical slew and antenna
    * - C13
      - The hand-off check of the GDS looked for fill on the drawing layers' numbers with datatype 28 and passed if any was there.

@@ -54,7 +54,7 @@ Closed, and passing in run 09: setup at ss (was -0.058 ns in run 08, -0.181 ns i
 
 Open, each in `signoff/pending` with its figure, its attempts and its cause:
 
-- electrical: 1,746 pins over the 1.0 ns slew limit at ss, on long nets that cross a macro row and carry up to 66 antenna diodes, and 2 address buffers of `u_tmpl_2` over their capacitance limit. Buffers at the SRAM pins (run 06) and every wire over 500 um buffered (run 10) both overflowed global routing; the ECO's repair on the routed database (run 08) reworked clock wiring;
+- electrical: 1,746 pins over the 1.0 ns slew limit at ss, on long nets that cross a macro row and carry up to 66 antenna diodes, and 2 address buffers of `u_tmpl_2` over their capacitance limit. Buffers at the SRAM pins (run 06) and every wire over 500 um buffered at the clock tree (run 10) both overflowed global routing; the ECO's repair on the routed database (run 08) reworked clock wiring; wires over 700 um buffered on the global routes (run 11, a trial) left 742 slew pins and 5 antenna nets but setup at -0.145 ns, and are not in the flow;
 - antenna: 8 nets at SRAM input pins after four rounds of repair on the detailed routes, six of them on met5 down to an address pin;
 - signal layers: 44 nets reach met5, and trunk layers: 603 trunk wires below met4 beyond a pin stub; three attempts each (runs 05 to 07). With met4 closed over the SRAMs, the 60 um macro gaps are the cause, and wider gaps are the change the floorplan needs;
 - the ECO stage: `flow/eco.tcl` stays in the flow with its hook empty. On run 08's routed database its detailed routing reworked 143 clock nets and made setup worse (-0.474 ns), so the last fixes are not made by an ECO on the routed database.
