@@ -34,9 +34,12 @@ if {$short > 0} {
         $short $matcher_channel $lane_channel]
 }
 
-# Top edges sit 0.8 um above a multiple of 6.9 um, where SRAM pins were reached without overflow.
+# Top edges sit 0.8 um above a multiple of the global router's 6.9 um tile, where SRAM pins were
+# reached without overflow.
+# The hook is sourced inside a procedure, so the tile is a global.
+set ::macro_tile 6.9
 proc row_bottom {nominal_top height} {
-    set top [expr {floor(($nominal_top - 0.8) / 6.9) * 6.9 + 0.8}]
+    set top [expr {floor(($nominal_top - 0.8) / $::macro_tile) * $::macro_tile + 0.8}]
     return [expr {$top - $height}]
 }
 set template_0_y [row_bottom [expr {$core_y + $south_channel + $macro_height}] $macro_height]
@@ -74,4 +77,29 @@ foreach {names y orient} $rows {
         $blockage setSoft
         set previous_x [ord::dbu_to_microns [$box xMax]]
     }
+}
+
+# TILE STRIPS
+# The global router takes a tile that a macro covers in part as blocked for the vertical layers up
+# to the tile's north edge, and for the horizontal layers up to its east edge. So the cell row
+# between each SRAM's top edge and the tile boundary 6.1 um above it could be left only along the
+# macro on met1 and met3 or on met4: in run 14's guides no met2 route crossed that boundary over
+# any SRAM, against 98 and 154 over them at the next two, and 23 of the 402 nets with a pin in
+# those strips went far round their span (routed over twice their bounding box and 60 um), against
+# 11 of 1,552 one tile higher. One was the leaf clock net of u_matcher/data_12[44], 255 um for a
+# 14 um span, which failed the register clock pin slew. Hard blockages keep cells out of the strips
+# above each SRAM and east of it, up to the next tile boundary.
+set tile_dbu [ord::microns_to_dbu $::macro_tile]
+foreach name [dict keys $macros] {
+    set box [[dict get $macros $name] getBBox]
+    set north [expr {(([$box yMax] + $tile_dbu - 1) / $tile_dbu) * $tile_dbu}]
+    set east [expr {(([$box xMax] + $tile_dbu - 1) / $tile_dbu) * $tile_dbu}]
+    if {$north > [$box yMax]} {
+        odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] $north
+    }
+    if {$east > [$box xMax]} {
+        odb::dbBlockage_create $block [$box xMax] [$box yMin] $east [$box yMax]
+    }
+    puts [format "Tile strips of %s: %.2f um north, %.2f um east" $name \
+        [ord::dbu_to_microns [expr {$north - [$box yMax]}]] [ord::dbu_to_microns [expr {$east - [$box xMax]}]]]
 }
