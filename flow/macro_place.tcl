@@ -87,19 +87,53 @@ foreach {names y orient} $rows {
 # any SRAM, against 98 and 154 over them at the next two, and 23 of the 402 nets with a pin in
 # those strips went far round their span (routed over twice their bounding box and 60 um), against
 # 11 of 1,552 one tile higher. One was the leaf clock net of u_matcher/data_12[44], 255 um for a
-# 14 um span, which failed the register clock pin slew. Hard blockages keep cells out of the strips
-# above each SRAM and east of it, up to the next tile boundary.
+# 14 um span, which failed the register clock pin slew. The rows are cut out of the strips above
+# each SRAM and east of it, up to the next tile boundary, before tapcell, so that neither cells nor
+# taps stand there (a placement blockage over the rows left the taps in it, which failed the
+# detailed placement check).
 set tile_dbu [ord::microns_to_dbu $::macro_tile]
+set strips {}
 foreach name [dict keys $macros] {
     set box [[dict get $macros $name] getBBox]
     set north [expr {(([$box yMax] + $tile_dbu - 1) / $tile_dbu) * $tile_dbu}]
     set east [expr {(([$box xMax] + $tile_dbu - 1) / $tile_dbu) * $tile_dbu}]
     if {$north > [$box yMax]} {
-        odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] $north
+        lappend strips [list [$box xMin] [$box yMax] [$box xMax] $north]
     }
     if {$east > [$box xMax]} {
-        odb::dbBlockage_create $block [$box xMax] [$box yMin] $east [$box yMax]
+        lappend strips [list [$box xMax] [$box yMin] $east [$box yMax]]
     }
     puts [format "Tile strips of %s: %.2f um north, %.2f um east" $name \
         [ord::dbu_to_microns [expr {$north - [$box yMax]}]] [ord::dbu_to_microns [expr {$east - [$box xMax]}]]]
 }
+set cut_rows 0
+foreach strip $strips {
+    lassign $strip x0 y0 x1 y1
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
+            continue
+        }
+        set site [$row getSite]
+        set width [$site getWidth]
+        set name [$row getName]
+        lassign [$row getOrigin] origin_x origin_y
+        set orient [$row getOrient]
+        set row_x0 [$box xMin]
+        set row_x1 [$box xMax]
+        odb::dbRow_destroy $row
+        incr cut_rows
+        # The piece west of the strip ends on a whole site before it, the piece east of it starts on
+        # the first whole site after it.
+        set west_sites [expr {($x0 - $row_x0) / $width}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_w $site $origin_x $origin_y $orient HORIZONTAL $west_sites $width
+        }
+        set east_x [expr {$row_x0 + (($x1 - $row_x0 + $width - 1) / $width) * $width}]
+        set east_sites [expr {($row_x1 - $east_x) / $width}]
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_e $site $east_x $origin_y $orient HORIZONTAL $east_sites $width
+        }
+    }
+}
+puts "Tile strips: $cut_rows row pieces cut"
