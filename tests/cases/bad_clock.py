@@ -26,29 +26,36 @@ def signal_net(block):
                 and net.getNonDefaultRule() is None and net.getWire() is not None)
 
 
-def replace_wire(block, net, layer_name, length):
-    # The net's wire becomes one straight run near the south-west corner, away from its pins.
+def add_wire(block, net, layer_name, length):
+    # A straight run near the south-west corner, away from the net's pins, joins the net's wire. The
+    # net keeps its own wire and pins, so that its extraction stays readable and the slew sessions
+    # still run: replacing the whole wire left the net without connections in the SPEF, the slew
+    # sessions stopped on it, and the layer checks then found no trunk to judge.
     die = block.getDieArea()
     x = die.xMin() + microns(block, 4.0)
     y = die.yMin() + microns(block, 4.0)
+    scratch = odb.dbNet_create(block, "damage_scratch")
+    wire = odb.dbWire_create(scratch)
     encoder = odb.dbWireEncoder()
-    encoder.begin(net.getWire())
+    encoder.begin(wire)
     encoder.newPath(block.getDataBase().getTech().findLayer(layer_name), "ROUTED")
     encoder.addPoint(x, y)
     encoder.addPoint(x + microns(block, length), y)
     encoder.end()
+    net.getWire().append(wire)
+    odb.dbNet_destroy(scratch)
 
 
 def trunk_on_met3(block):
-    replace_wire(block, trunk_net(block), "met3", 30.0)
+    add_wire(block, trunk_net(block), "met3", 30.0)
 
 
 def narrow_trunk(block):
-    replace_wire(block, trunk_net(block), "met5", 30.0)
+    add_wire(block, trunk_net(block), "met5", 30.0)
 
 
 def signal_on_met5(block):
-    replace_wire(block, signal_net(block), "met5", 30.0)
+    add_wire(block, signal_net(block), "met5", 30.0)
 
 
 def cell_in_keepout(block):
@@ -81,7 +88,34 @@ def run_check(database, folder, modes):
     result = subprocess.run(["python3", str(CHECK), str(database), str(folder), *modes], capture_output=True, text=True)
     lines = result.stdout.strip().splitlines()
     failed = [line for line in lines if line.startswith("FAIL")]
-    return result.returncode, failed, lines[-1] if lines else result.stderr.strip()
+    return result.returncode, failed, lines[-1] if lines else result.stderr.strip(), checks(lines)
+
+
+def checks(lines):
+    # Each check's verdict and line, by the check's name.
+    found = {}
+    for line in lines:
+        if line.startswith(("PASS  ", "FAIL  ")) and ":" in line:
+            found[line[6:].split(":", 1)[0]] = line
+    return found
+
+
+def figures(line):
+    return line.split(", first ")[0]
+
+
+def judge(expected, clean, damaged):
+    # A case is caught when the expected check fails with figures other than the undamaged
+    # database's (a new failure, or another count where that check already fails), and every other
+    # check gives the undamaged database's verdict, so that the failure comes from the damage itself
+    # and not from a session that could not run.
+    # The first net that a line names may differ from one reading to the next, so it is not compared.
+    family = expected[6:]
+    hit = [line for name, line in damaged.items() if name.startswith(family) and line.startswith("FAIL")]
+    new = [line for line in hit if figures(clean.get(line[6:].split(":", 1)[0], "")) != figures(line)]
+    others = {name for name in set(clean) | set(damaged) if not name.startswith(family)
+              and (clean.get(name, "missing")[:4] != damaged.get(name, "missing")[:4])}
+    return bool(new), new[0] if new else (hit[0] if hit else "no failure of the expected check"), sorted(others)
 
 
 def main():
@@ -90,13 +124,14 @@ def main():
     folder.mkdir(parents=True, exist_ok=True)
     missed = []
 
-    # A case counts only if its check passed on the undamaged database.
-    code, clean_failures, verdict = run_check(source, folder / "clean", modes)
+    # The undamaged database may already fail a check (the layer rules are open); a case on that
+    # check then counts only if the damage changes its figures.
+    code, clean_failures, verdict, clean_checks = run_check(source, folder / "clean", modes)
     print(f"{'PASSED' if code == 0 else 'FAILED'}  undamaged database: {verdict}")
-    if code != 0:
+    for line in clean_failures:
+        print(f"        {line}")
+    if not clean_checks:
         missed.append("undamaged database")
-        for line in clean_failures:
-            print(f"        {line}")
 
     for name, (damage, expected) in CASES.items():
         database = odb.dbDatabase.create()
@@ -104,17 +139,18 @@ def main():
         damage(database.getChip().getBlock())
         path = folder / (name.replace(" ", "_") + ".odb")
         odb.write_db(database, str(path))
-        code, failures, verdict = run_check(path, folder / name.replace(" ", "_"), modes)
-        found = [line for line in failures if line.startswith(expected)]
-        caught = code != 0 and bool(found) and not any(line.startswith(expected) for line in clean_failures)
-        print(f"{'CAUGHT' if caught else 'MISSED'}  {name}: {found[0] if found else verdict}")
+        code, failures, verdict, damaged_checks = run_check(path, folder / name.replace(" ", "_"), modes)
+        new, line, others = judge(expected, clean_checks, damaged_checks)
+        caught = code != 0 and new and not others
+        print(f"{'CAUGHT' if caught else 'MISSED'}  {name}: {line}"
+              + (f" (other checks changed: {', '.join(others)})" if others else ""))
         if not caught:
             missed.append(name)
 
     garbage = folder / "not_a_database.odb"
     garbage.write_text("routing\n")
     for name, path in (("missing database", folder / "missing.odb"), ("unreadable database", garbage)):
-        code, failures, verdict = run_check(path, folder / "input", modes)
+        code, failures, verdict, _ = run_check(path, folder / "input", modes)
         found = [line for line in failures if line.startswith("FAIL  input")]
         caught = code != 0 and bool(found)
         print(f"{'CAUGHT' if caught else 'MISSED'}  {name}: {found[0] if found else verdict}")
