@@ -437,7 +437,14 @@ proc eco::route_changed {names} {
                 }
             }
         }
-        set blocking [dict keys $blocking]
+        # A supply net that a marker names (a short against a rail) has no wire to release, and
+        # destroying its empty wire crashed the session (SIGSEGV in dbWire::destroy, run 16), so
+        # only signal nets are released; a marker left on a rail then ends in FLW-0788.
+        set blocking [lmap name [dict keys $blocking] {
+            set net [$block findNet $name]
+            expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+                ? $name : [continue]}
+        }]
         set trunk [lmap name $blocking {
             set rule [[$block findNet $name] getNonDefaultRule]
             expr {$rule ne "NULL" && [$rule getName] eq "clock_trunk" ? $name : [continue]}
@@ -447,7 +454,10 @@ proc eco::route_changed {names} {
                 ([llength $trunk] trunk nets among the nets in the way), see $drc_report."
         }
         foreach name $blocking {
-            odb::dbWire_destroy [[$block findNet $name] getWire]
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
         }
         lappend released {*}$blocking
         lappend names {*}$blocking
