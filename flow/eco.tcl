@@ -316,6 +316,126 @@ proc eco::detours {names most_loads} {
     return $found
 }
 
+# The point halfway along the routed path from a two-pin net's driver to its load, or nothing.
+# The detailed router writes each segment as a path of its own, so the segments' ends make a graph
+# (a segment is split where another one ends on it), which is walked from the node nearest the
+# driver to the node nearest the load.
+proc eco::route_midpoint {net} {
+    set driver [$net getFirstOutput]
+    set loads [lmap iterm [$net getITerms] {
+        expr {[$iterm isInputSignal]
+            && ![string match *diode* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
+    }]
+    if {$driver eq "NULL" || [llength $loads] != 1 || [$net getWire] eq "NULL"} {
+        return {}
+    }
+    set segments {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set previous {}
+    set opcode [$decoder next]
+    while {$opcode != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                $::odb::dbWireDecoder_SHORT]} {
+            set previous {}
+        } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {[llength $previous] && $point ne $previous} {
+                lappend segments [list {*}$previous {*}$point]
+            }
+            set previous $point
+        }
+        set opcode [$decoder next]
+    }
+    set nodes {}
+    foreach segment $segments {
+        lassign $segment x1 y1 x2 y2
+        dict set nodes "$x1 $y1" 1
+        dict set nodes "$x2 $y2" 1
+    }
+    set edges {}
+    foreach segment $segments {
+        lassign $segment x1 y1 x2 y2
+        set inner {}
+        foreach node [dict keys $nodes] {
+            lassign $node x y
+            if {($x == $x1 && $x == $x2 && $y > min($y1, $y2) && $y < max($y1, $y2))
+                || ($y == $y1 && $y == $y2 && $x > min($x1, $x2) && $x < max($x1, $x2))} {
+                lappend inner [list [expr {abs($x - $x1) + abs($y - $y1)}] $x $y]
+            }
+        }
+        set from "$x1 $y1"
+        foreach stop [concat [lsort -integer -index 0 $inner] [list [list 0 $x2 $y2]]] {
+            set to [lrange $stop 1 2]
+            set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+            dict lappend edges $from [list $to $length]
+            dict lappend edges $to [list $from $length]
+            set from $to
+        }
+    }
+    if {![dict size $edges]} {
+        return {}
+    }
+    set ends {}
+    foreach iterm [list $driver [lindex $loads 0]] {
+        lassign [$iterm getAvgXY] found px py
+        set best {}
+        foreach node [dict keys $edges] {
+            set distance [expr {abs([lindex $node 0] - $px) + abs([lindex $node 1] - $py)}]
+            if {$best eq {} || $distance < [lindex $best 0]} {
+                set best [list $distance $node]
+            }
+        }
+        lappend ends [lindex $best 1]
+    }
+    lassign $ends start goal
+    # Dijkstra over a graph of some hundred nodes.
+    set distance [dict create $start 0]
+    set from_node [dict create]
+    set open [list $start]
+    set done [dict create]
+    while {[llength $open]} {
+        set open [lsort -command [list apply {{distance a b} {
+            expr {[dict get $distance $a] - [dict get $distance $b]}}} $distance] $open]
+        set open [lassign $open node]
+        if {[dict exists $done $node]} {
+            continue
+        }
+        dict set done $node 1
+        if {$node eq $goal} {
+            break
+        }
+        foreach edge [dict get $edges $node] {
+            lassign $edge next length
+            set total [expr {[dict get $distance $node] + $length}]
+            if {![dict exists $distance $next] || $total < [dict get $distance $next]} {
+                dict set distance $next $total
+                dict set from_node $next $node
+                lappend open $next
+            }
+        }
+    }
+    if {![dict exists $distance $goal]} {
+        return {}
+    }
+    set route [list $goal]
+    while {[lindex $route 0] ne $start} {
+        set route [linsert $route 0 [dict get $from_node [lindex $route 0]]]
+    }
+    set half [expr {[dict get $distance $goal] / 2.0}]
+    foreach node [lrange $route 1 end] {
+        set before [dict get $from_node $node]
+        if {[dict get $distance $node] >= $half} {
+            set fraction [expr {($half - [dict get $distance $before])
+                / max(1.0, [dict get $distance $node] - [dict get $distance $before])}]
+            set x [expr {round([lindex $before 0] + $fraction * ([lindex $node 0] - [lindex $before 0]))}]
+            set y [expr {round([lindex $before 1] + $fraction * ([lindex $node 1] - [lindex $before 1]))}]
+            return [list $x $y [dict get $distance $goal] [lindex $loads 0]]
+        }
+    }
+    return {}
+}
+
 # Nets of the pins over their slew or capacitance limit in the timer's report. Ports are left to
 # the report.
 proc eco::electrical_nets {} {
@@ -634,8 +754,13 @@ while {$failing && $rounds < $max_rounds} {
     # read-data registers at 1.47 ns, a buf_6 at 1.04 ns on a 700 um SRAM address net), and one that
     # the router took far round its span is routed again as well (run 12: 430 um of detour for a
     # 16 um span beside an SRAM row).
+    # A two-pin net in violation whose route is longer than 1,000 um takes a buf_12 halfway along
+    # the route as well, since a driver alone cannot bring the far end of so much wire within the
+    # limit (run 16: nets across template row 1 routed round its east end, 1.8 to 1.9 mm for a
+    # 0.44 to 0.57 mm span, kept 1.1 to 1.24 ns at their loads behind a buf_12).
     set driver_buffers {}
     set signal_detours {}
+    set midway_buffers {}
     foreach name [eco::electrical_nets] {
         set net [$block findNet $name]
         set driver [$net getFirstOutput]
@@ -644,6 +769,19 @@ while {$failing && $rounds < $max_rounds} {
         }
         if {[llength [eco::detours [list $name] 8]]} {
             lappend signal_detours $name
+        }
+        set midpoint [eco::route_midpoint $net]
+        if {[llength $midpoint] && [lindex $midpoint 2] > [ord::microns_to_dbu 1000]} {
+            lassign $midpoint x y length load
+            set load_pins [lmap pin [get_pins -of_objects [sta::find_net $name]] {
+                expr {[get_property $pin direction] eq "input"
+                    && ![string match *diode* [get_property [get_cells -of_objects $pin] ref_name]]
+                    ? $pin : [continue]}
+            }]
+            insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -load_pins $load_pins \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name eco_midway -net_name eco_midway_net
+            lappend midway_buffers "$name ([format %.0f [ord::dbu_to_microns $length]] um)"
         }
         lassign [$driver getAvgXY] found x y
         insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -net [sta::find_net $name] \
@@ -655,6 +793,8 @@ while {$failing && $rounds < $max_rounds} {
         at their drivers $driver_buffers"
     lappend round_notes "round $rounds: [llength $signal_detours] of them with detours routed again\
         $signal_detours"
+    lappend round_notes "round $rounds: [llength $midway_buffers] of them buffered halfway along\
+        their routes $midway_buffers"
 
     # The new nets are timed with placement estimates until they are routed, so slew and
     # capacitance are repaired to a 10% margin.
