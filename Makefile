@@ -95,7 +95,7 @@ floorplan: views $(FLOW_WORK)/floorplan.stamp
 	$(ORFS) floorplan
 
 place: views $(FLOW_WORK)/place.stamp
-	$(ORFS) $(CURDIR)/$(RESULTS)/3_3_place_gp.odb
+	$(ORFS) $(CURDIR)/$(RESULTS)/3_place.odb
 
 cts: views $(FLOW_WORK)/cts.stamp
 	$(ORFS) cts
@@ -113,7 +113,9 @@ clean-flow:
 	rm -rf $(FLOW_WORK)
 
 # CI
-CI_DATABASE = $(RESULTS)/3_3_place_gp.odb
+# The checks read the legalised placement: global placement may leave a cell over the keep-out's
+# edge that legalisation moves out (u_capture/g_slot[0].low_q[47], 2 um inside at e4d5d26).
+CI_DATABASE = $(RESULTS)/3_place.odb
 
 ci-flow: place
 	DATABASE=$(CI_DATABASE) SDC_FILES="constraints/func.sdc constraints/shift.sdc" \
