@@ -113,15 +113,18 @@ clean-flow:
 	rm -rf $(FLOW_WORK)
 
 # CI
-# The checks read the legalised placement: global placement may leave a cell over the keep-out's
-# edge that legalisation moves out (u_capture/g_slot[0].low_q[47], 2 um inside at e4d5d26).
-CI_DATABASE = $(RESULTS)/3_place.odb
+# The flow and early sign-off checks read global placement, where the supplies of every cell are
+# connected (the resizer's new buffers are connected later in the flow). The floorplan check
+# reads the legalised placement, since global placement may leave a cell over the keep-out's edge
+# that legalisation moves out (u_capture/g_slot[0].low_q[47], 2 um inside at e4d5d26).
+CI_DATABASE = $(RESULTS)/3_3_place_gp.odb
+CI_PLACED = $(RESULTS)/3_place.odb
 
 ci-flow: place
 	DATABASE=$(CI_DATABASE) SDC_FILES="constraints/func.sdc constraints/shift.sdc" \
 		MACRO_LIB=$(FLOW_WORK)/views/$(SRAM)_TT_1p8V_25C.lib \
 		openroad -no_init -no_splash -exit flow/ci_checks.tcl
-	python3 scripts/check_floorplan.py $(CI_DATABASE) --config flow/config.mk
+	python3 scripts/check_floorplan.py $(CI_PLACED) --config flow/config.mk
 	signoff run signoff/yellowhammer_ssp.toml --early $(CI_DATABASE) --out build/signoff-early-ci
 
 # Damaged copies of the placed database, each of which the floorplan check must reject.
