@@ -173,12 +173,32 @@ The plan was checked before design work in three passes, each made from the requ
      - The ECO extracts each corner with the kit's rules for it and the kit's cut resistances, and then read -0.194 ns and sign-off's 742 slew pins exactly. The hand-off extraction and the clock check set the same cut resistances (worst clock slew unchanged at 0.421 ns on run 13's database).
      - run 12 record
    * - C15
-     - The router took a gate copy's leaf net 250 um round for a 19 um span (179 ps at the register's clock pin at typical against 150) and an xnor2_1's net 430 um round for 16 um (83 fF against 40), beside the top edge of template row 0 (run 12).
+     - The router took a gate copy's leaf net 250 um round for a 19 um span (179 ps at the register's clock pin at typical against 150) and an xnor2_1's net 430 um round for 16 um (83 fF against 40), beside the top edge of template row 1 (run 12). The ECO routed the leaf net again, 213.8 ps (run 14). The global router takes a tile that a macro covers in part as blocked up to the tile's north edge, so the one cell row between each SRAM's top edge and that edge could leave only along the macro: in run 14, 23 of the 402 nets with a pin there went far round, against 11 of 1,552 one tile higher.
      - blocks sign-off
-     - The ECO buffers each net in violation at its driver and routes again the small leaf clock nets and the nets in violation whose wire exceeds four times their span plus 100 um. That cleared the xnor2_1's net, but the leaf clock net came out longer (213.8 ps in run 14), so it stays open; moving the gate copy beside its register is the next attempt.
-     - sign-off electrical (pass) and clocks (open); run 14
+     - The cell rows are cut out of the strips above and east of each SRAM up to the next tile boundary (9c0e91e). In run 16's routed database no net has a pin there and every register clock pin is within 138 ps at typical.
+     - sign-off clocks; runs 16 and 18 (run record 'Runs 16 to 18')
    * - C16
      - An ECO buffer and its new net took the same name, which the final netlist declared twice in one scope, so the scan simulation did not build (run 13).
      - breaks a view
      - Buffers and their nets take different base names.
      - ``make scan-cases``; run 14
+   * - C17
+     - A short against VDD among the ECO's scratch router markers put the supply net among the held nets to route again, and destroying its empty wire crashed the stage (SIGSEGV in ``dbWire::destroy``, run 16).
+     - breaks the flow
+     - Only signal nets are released, and a released net without a wire keeps none to destroy (13681de).
+     - run record 'Runs 16 to 18'
+   * - C18
+     - The clock check's damaged-database cases replaced a net's wire with a run away from its pins, so its extraction had no connections, the slew sessions stopped on the SPEF, no clock port was traced and the trunk cases were passed as caught through an empty trunk (run 14's database).
+     - weakens a check
+     - The damage joins the net's wire instead, and a case counts only when the expected check's figures change and every other check keeps its verdict (ec18a2b); all seven cases are caught for their own reason on run 14's database.
+     - ``python3 tests/cases/bad_clock.py``
+   * - C19
+     - Two-pin nets across template row 1 that the router took round the row's end (1.7 to 1.9 mm for spans of 0.35 to 0.53 mm) kept 1.08 to 1.24 ns of slew at their loads behind the ECO's buf_12 drivers (run 16's database).
+     - blocks sign-off
+     - Such a net whose route exceeds 1,000 um also takes a buf_12 halfway along its route (16a58e9): no slew pin left in the ECO's timing on run 16's database.
+     - sign-off electrical; run 18
+   * - C20
+     - Global placement left a flop 2 um over the keep-out's edge, which legalisation moves out, and CI's floorplan check, which read the global placement, failed on it (e4d5d26).
+     - breaks CI
+     - CI's placement checks read the legalised placement (fc0bcc6).
+     - ``make ci``

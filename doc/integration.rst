@@ -68,7 +68,7 @@ Power
 
 The block's supply pins are its met5 straps (VDD and VSS, listed under the pins above), which run east-west across the die except the keep-out. sky130 has no layer above met5, so the top cannot reach the straps from above. It feeds them at their ends: every strap reaches the west edge, and the straps below the keep-out also reach the east edge. The top joins each strap end with met5 of its own at the block's edge, from a ring or straps around the block. The straps beside the keep-out end at x = 2,264 um and can be fed from the west edge only.
 
-Sign-off's static IR analysis holds every met5 strap at the rail voltage over its whole length, because the straps are the block's pins, and the top must feed every strap to match that. In run 14 (the release run, commit 3a2faee) it found 0.02% on VDD and on VSS (0.388 mV) at the workload. The drop along each strap, from the point where the top feeds it, is therefore not in the block's figure.
+Sign-off's static IR analysis holds every met5 strap at the rail voltage over its whole length, because the straps are the block's pins, and the top must feed every strap to match that. In run 18 (the release run, commit e4d5d26) it found 0.02% on VDD and on VSS (0.388 mV) at the workload. The drop along each strap, from the point where the top feeds it, is therefore not in the block's figure.
 
 The 2% per rail is shared, since the drops add:
 
@@ -160,4 +160,4 @@ Setup uncertainty is 0.4 ns and hold uncertainty 50 ps, with 0.5 ns more between
 Power at the workload
 ---------------------
 
-Sign-off measured 67.1 mW in run 14 (commit 3a2faee), on the sustained workload run of the testbench in the func mode at the typical corner: 34.7 mW in the SRAMs and 29.9 mW in the clock network. The SRAMs' part of it comes from their typical-only Liberty, so the figure is an estimate.
+Sign-off measured 66.6 mW in run 18 (commit e4d5d26), on the sustained workload run of the testbench in the func mode at the typical corner: 34.7 mW in the SRAMs and 29.4 mW in the clock network. The SRAMs' part of it comes from their typical-only Liberty, so the figure is an estimate.

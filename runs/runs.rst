@@ -150,3 +150,30 @@ Figures are at the slow corner unless marked. Setup and hold are WNS in ns.
      - 0 router markers
      - not read
      - 12-eco.rst
+   * - 16
+     - ``make signoff`` from a clean clone (9c0e91e), rows cut out of the tile strips above and east of each SRAM; stopped in the ECO stage (SIGSEGV)
+     - +0.020 on the global routes (flow's timing); -0.058 routed (ECO's timing)
+     - not read
+     - +0.094 on the global routes (flow's timing)
+     - 0 edges
+     - 0 router markers
+     - not read
+     - 16-tile-strips.rst
+   * - 17
+     - ``make signoff`` from a clean clone (13681de), stopped by hand in placement after the ECO trial on run 16's database
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+     - 16-tile-strips.rst
+   * - 18
+     - release 1.2: ``make signoff`` from a clean clone (e4d5d26), ECO with midway buffers; SIGNOFF PASS, project layer checks fail
+     - +0.040 (func, extracted)
+     - 0.000
+     - +0.424 ss, +0.091 ff (func); +0.424 ss, +0.091 ff (shift)
+     - 0 edges
+     - 0 router and 0 deck markers; DRC and LVS pass
+     - 485,054 (sign-off's cell area)
+     - 16-tile-strips.rst
