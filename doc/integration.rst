@@ -59,7 +59,7 @@ The north-east corner of the block is a square keep-out for the fuse bank that t
 - The fuse bank is placed inside the keep-out, within the block's rectangle. A tool that checks overlap against the OVERLAP outline accepts it there. One that compares bounding rectangles reports the fuse bank against the block, and that report is expected. The keep-out is open to the chip on its north and east sides, so the fuse bank's routing and supply come from outside without crossing the block.
 - The block's wires and straps may run up to the keep-out's edges. The fuse bank keeps the kit's spacing rules to them from inside the square.
 
-Pins are on met2 to met4 and each shape reaches the die edge: AXI, clocks, resets, test ports and the detect strobe on the west edge, the AFE ingress on the south edge, and the event stream on the north edge between the state row and the keep-out.
+Pins are on met2 to met4 and each shape reaches the die edge: AXI, clocks, resets, test ports and the detect strobe on the west edge, the AFE ingress on the south edge, and the event stream on the north edge between the state row and the keep-out. The edges are fixed by the floorplan, but the positions along them are chosen by the flow's pin placer after a first global placement, so they follow the placement: from release 1.1 (run 14) to release 1.2 (run 18), 154 of the 216 signal pins moved along their edges, by up to 104.7 um, on the same edges and layers. A top floorplanned against the tables below must take them from the release that it integrates.
 
 .. include:: integration_pins.rst
 
