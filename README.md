@@ -107,4 +107,4 @@ make ci
 
 `make signoff` rebuilds every result from a clean checkout to GDS, runs the project's own checks (detect latency, four-state reset, scan shift simulation with its crossed-chain case, floorplan and keep-out, clock slew at every clock pin for each corner and mode, trunk and signal layers) and then the full sign-off with `--record`, and fails at the end if any of them failed. Between detailed routing and the fill cells it runs the ECO stage on the routed database (`flow/eco.tcl`), which writes what it changed to `5_3_eco.rpt` in the flow's reports. It took 141 minutes on eight threads in run 18, with CI runs beside it for part of the time: about 102 minutes of flow, 11 of them in the ECO stage, and 39 of checks and sign-off (91 minutes in run 08 with the machine to itself).
 
-`make -j4 handoff` builds the views for the chip's top level from the final database into `build/handoff/` (GDS with fill, abstract LEF, netlists with and without supplies, SPEF at ss and ff, the resolved SDC of each mode and corner, Liberty models of the func mode at ss with the end-of-life derates and at ff) and reads each back; `make handoff-doc` copies its generated pin, clock and scan tables into `doc/`. `doc/integration.rst` describes the set. Run 18's set is in `doc/`; run 14's was built in 4 minutes 19 seconds.
+`make -j4 handoff` builds the views for the chip's top level from the final database into `build/handoff/` (GDS with fill, abstract LEF, netlists with and without supplies, SPEF at ss and ff, the resolved SDC of each mode and corner, Liberty models of the func mode at ss with the end-of-life derates and at ff) and reads each back; `make handoff-doc` copies its generated pin, clock and scan tables into `doc/`. `doc/integration.rst` describes the set. Run 18's set was built in 5 minutes 30 seconds.
