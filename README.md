@@ -51,7 +51,7 @@ and `make signoff` itself failed, as it must, on the project's floorplan and clo
 
 Closed since release 1.1 (run 14):
 
-- register clock pins: 213.8 ps at one pin went to 137.9 ps worst. The miss was a leaf net detoured by the global router, which takes a tile that a macro covers in part as blocked up to the tile's north edge, so the one cell row between each SRAM's top edge and that edge could leave only along the macro. The rows are cut out of those strips (9c0e91e); in run 18 no net has a pin there, and global routing ended with no overflowing edge at all;
+- register clock pins: 213.8 ps at one pin went to 137.9 ps worst. The miss was a leaf net detoured by the global router, which takes a tile that a macro covers in part as blocked up to the tile's north edge, so the one cell row between each SRAM's top edge and that edge could leave only along the macro. The rows are cut out of those strips (9c0e91e), so no cell stands there, and in run 18 global routing ended with no overflowing edge at all;
 - the ECO stage crashed on a router marker against a supply rail (13681de), and it now also buffers halfway along two-pin nets in violation whose route exceeds 1,000 um (16a58e9). In run 18 it took 15 slew pins, 2 capacitance pins and 4 antenna nets to none, buffering 4 SRAM pins and 10 nets (8 of them halfway as well), and routed 71 nets again with no marker and no clock net changed;
 - the clock check's damaged-database cases each fail for their own reason again (ec18a2b);
 - CI's floorplan check reads the legalised placement (9272d29).
@@ -66,8 +66,8 @@ Weaknesses that the figures carry:
 
 - timing rests on the SRAMs' typical-only Liberty with a 10% derate, so every path through a macro, and the power and IR figures of the macros, are estimates;
 - the kit's SRAM LEF gives no antenna gate area, and the project's macro view assumes 0.06 um2 on every SRAM input (`flow/macro_views.py`), so the antenna figures at SRAM pins rest on that assumption;
-- the ECO's own checks (no router marker, no open, every changed net routed, copied wires equal to the scratch session's) were each seen to fail once on a damaged input during its development on run 11's database, but the stand-in inputs used for that are not in the repository; the midway buffer was tried on a copy of run 16's routed database only, before run 18;
-- the routed database of runs 16 and 18 has more long detours than run 14's (35 signal nets over twice their span plus 300 um, against 20), most of them across template row 1 round its ends, and why the new placement fills the gaps between its SRAMs more was not read;
+- the ECO's own checks (no router marker, no open, every changed net routed, copied wires equal to the scratch session's) were each seen to fail once on a damaged input during its development on run 11's database, but the stand-in inputs used for that are not in the repository; the midway buffer has met only the nets of run 16's routed database, in a trial on a copy of it and in run 18, which repeats it up to that stage;
+- run 16's routed database has more long detours than run 14's (35 signal nets over twice their span plus 300 um, against 20; 16 of them over 800 um beyond their span, against 5), the largest across template row 1 round its ends, and why the new placement leaves the gaps between its SRAMs less room was not read;
 - CI took 22.1 minutes with a flow run beside it, over the 20-minute aim; it was not timed again with the machine to itself.
 
 ## Documents
