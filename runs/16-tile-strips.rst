@@ -208,6 +208,6 @@ Worst slacks of run 18 (sign-off's ``report.json`` and reports):
 
 The setup margin fell from 0.118 to 0.040 ns: the ECO's timing ended at -0.011 ns, and sign-off read 0.051 ns more, about as in run 14 (0.069 against 0.118). The worst path is the ingress read pointer to its Gray register, the path that run 05 missed by 0.041 ns. The layer rules are further from their targets than in run 14; the strips were cut for the register clock pins, and why the trunk and the signals then left their layers more often was not read.
 
-``make -j2 handoff`` on run 18's build (5 minutes 30 seconds) wrote and read back every view; the written SDC reproduces sign-off's func ss setup (+0.0396 ns) and hold (+0.4244 ns) on the hand-off SPEF. ``doc/`` takes its generated pin, clock and scan tables. The pin placer runs after a first global placement, so with the new placement 154 of the 216 signal pins moved along their edges (by up to 104.7 um) against run 14; edges and layers are unchanged, and the integration notes say so. CI (``.ci/run`` with an empty HOME on a clean clone of 9272d29) passed in 22.1 minutes with run 18 beside it, over the 20-minute aim, after two misses: at e4d5d26 the floorplan check read the global placement, where a flop stood 2 um over the keep-out's edge (``u_capture/g_slot[0].low_q[47]``, legalised out of it), and with every CI check on the legalised placement (fc0bcc6) the flow check found 444 supply pins of the resizer's buffers not yet connected, which the flow connects later. Now only the floorplan check reads the legalised placement.
+``make -j2 handoff`` on run 18's build (5 minutes 30 seconds) wrote and read back every view; the written SDC reproduces sign-off's func ss setup (+0.0396 ns) and hold (+0.4244 ns) on the hand-off SPEF. ``doc/`` takes its generated pin, clock and scan tables. The pin placer runs after a first global placement, so with the new placement 154 of the 216 signal pins moved along their edges (by up to 104.7 um) against run 14; edges and layers are unchanged, and the integration notes say so. CI (``.ci/run`` with an empty HOME on a clean clone) passed in 22.1 minutes at 9272d29 with run 18 beside it and in 20.8 minutes at 0380248 with the machine to itself, over the 20-minute aim, after two misses: at e4d5d26 the floorplan check read the global placement, where a flop stood 2 um over the keep-out's edge (``u_capture/g_slot[0].low_q[47]``, legalised out of it), and with every CI check on the legalised placement (fc0bcc6) the flow check found 444 supply pins of the resizer's buffers not yet connected, which the flow connects later. Now only the floorplan check reads the legalised placement.
 
 The clock check's damaged-database cases (``tests/cases/bad_clock.py``) were run on run 14's final database after the check took the kit's cut resistances: the old cases took a net's wire off its pins, so the extraction had no connections for it, the slew sessions stopped on the SPEF, no clock port was traced, and the trunk cases were passed as caught through an empty trunk. Since ec18a2b the damage joins the net's wire, and a case counts only when its check's figures change and every other check keeps its verdict; all seven cases are caught (trunk layers 575 to 576, trunk width 0 to 1, signal layers 29 to 30, keep-out 0 to 1, clock slew 1.720 ns at ss, a missing and an unreadable database), and the judge misses a result of the old kind.

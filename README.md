@@ -37,7 +37,7 @@ Every figure is from run 18, `make signoff` from a clean checkout of commit e4d5
 | mutants | at least 85% of the draw and 70% of the control draw | 30 of 30 counted caught (32 drawn, 1 set aside by rule, 1 equivalent), 20 of 20 control caught | sign-off mutants |
 | coverage | 90% of lines and branches | 650 of 652 lines (99.7%), 266 of 269 branches (98.9%) | sign-off coverage |
 | equivalence, RTL match, crossings, structure | | pass | sign-off equiv, rtl, crossings, structure |
-| CI | 20 minutes on a clean clone | 22.1 min at commit 9272d29 with run 18 beside it (CI now runs legalisation too, about 3 minutes); 14.7 min at 578ede4 with the machine to itself; both with an empty HOME | `.ci/run` |
+| CI | 20 minutes on a clean clone | **20.8 min** at commit 0380248 with the machine to itself (CI now runs resizing and legalisation too, about 3 minutes; 14.7 min at 578ede4), 22.1 min at 9272d29 with run 18 beside it; both with an empty HOME | `.ci/run` |
 
 ## Status
 
@@ -68,7 +68,7 @@ Weaknesses that the figures carry:
 - the kit's SRAM LEF gives no antenna gate area, and the project's macro view assumes 0.06 um2 on every SRAM input (`flow/macro_views.py`), so the antenna figures at SRAM pins rest on that assumption;
 - the ECO's own checks (no router marker, no open, every changed net routed, copied wires equal to the scratch session's) were each seen to fail once on a damaged input during its development on run 11's database, but the stand-in inputs used for that are not in the repository; the midway buffer has met only the nets of run 16's routed database, in a trial on a copy of it and in run 18, which repeats it up to that stage;
 - run 16's routed database has more long detours than run 14's (35 signal nets over twice their span plus 300 um, against 20; 16 of them over 800 um beyond their span, against 5), the largest across template row 1 round its ends, and why the new placement leaves the gaps between its SRAMs less room was not read;
-- CI took 22.1 minutes with a flow run beside it, over the 20-minute aim; it was not timed again with the machine to itself.
+- CI takes 20.8 minutes with the machine to itself (0380248), over the 20-minute aim, since the floorplan check now reads the legalised placement; global placement's routability iterations are most of CI's flow time and were left as they are, since they shape the released placement.
 
 ## Documents
 
