@@ -68,7 +68,7 @@ Weaknesses that the figures carry:
 - the kit's SRAM LEF gives no antenna gate area, and the project's macro view assumes 0.06 um2 on every SRAM input (`flow/macro_views.py`), so the antenna figures at SRAM pins rest on that assumption;
 - the ECO's own checks (no router marker, no open, every changed net routed, copied wires equal to the scratch session's) were each seen to fail once on a damaged input during its development on run 11's database, but the stand-in inputs used for that are not in the repository; the midway buffer has met only the nets of run 16's routed database, in a trial on a copy of it and in run 18, which repeats it up to that stage;
 - run 16's routed database has more long detours than run 14's (35 signal nets over twice their span plus 300 um, against 20; 16 of them over 800 um beyond their span, against 5), the largest across template row 1 round its ends, and why the new placement leaves the gaps between its SRAMs less room was not read;
-- CI takes 20.8 minutes with the machine to itself (0380248), over the 20-minute aim, since the floorplan check now reads the legalised placement; global placement's routability iterations are most of CI's flow time and were left as they are, since they shape the released placement.
+- CI takes 20.8 minutes with the machine to itself (0380248), over the 20-minute aim, since the floorplan check now reads the legalised placement; global placement takes about 10 of those minutes (10 min 21 s in run 18) and was left as it is, since it shapes the released placement.
 
 ## Documents
 
