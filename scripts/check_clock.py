@@ -163,8 +163,14 @@ def is_repeater(master):
     return not master.isBlock() and directions.count("INPUT") == 1 and directions.count("OUTPUT") == 1
 
 
+def is_diode(master):
+    return master.getType() == "CORE_ANTENNACELL"
+
+
 def trunk_nets(block, clock_ports):
-    # A clock net that drives only tree buffers and clock gates lies above the leaf drivers.
+    # A clock net that drives only tree buffers and clock gates lies above the leaf drivers. Antenna
+    # diodes on it are no loads of the tree: counted as loads, they made 9 trunk nets of run 18 read
+    # as signal nets, whose met5 then failed the signal rule and whose lower wire escaped this one.
     pending = [block.findBTerm(port).getNet() for port in clock_ports if block.findBTerm(port) is not None]
     seen = set()
     trunk = []
@@ -173,7 +179,7 @@ def trunk_nets(block, clock_ports):
         if net is None or net.getName() in seen:
             continue
         seen.add(net.getName())
-        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal() and not is_diode(iterm.getInst().getMaster())]
         repeaters = 0
         for iterm in loads:
             inst = iterm.getInst()

@@ -58,6 +58,18 @@ def signal_on_met5(block):
     add_wire(block, signal_net(block), "met5", 30.0)
 
 
+def diode_trunk_on_met3(block):
+    # An antenna diode joins a trunk net beside its driver, and the net gains a met3 run: the diode
+    # must not turn the net into a signal net that the trunk rule no longer judges.
+    net = trunk_net(block)
+    driver = next(iterm for iterm in net.getITerms() if iterm.isOutputSignal())
+    diode = odb.dbInst_create(block, block.getDataBase().findMaster("sky130_fd_sc_hd__diode_2"), "damage_diode")
+    diode.setLocation(*driver.getInst().getLocation())
+    diode.setPlacementStatus("PLACED")
+    diode.findITerm("DIODE").connect(net)
+    add_wire(block, net, "met3", 30.0)
+
+
 def cell_in_keepout(block):
     die = block.getDieArea()
     cell = next(inst for inst in block.getInsts() if inst.getPlacementStatus() == "PLACED")
@@ -77,6 +89,7 @@ def weak_clock_driver(block):
 
 CASES = {
     "trunk segment on met3": (trunk_on_met3, "FAIL  trunk layers"),
+    "trunk segment on met3 behind a diode": (diode_trunk_on_met3, "FAIL  trunk layers"),
     "trunk at minimum width": (narrow_trunk, "FAIL  trunk width"),
     "signal wire on met5": (signal_on_met5, "FAIL  signal layers"),
     "cell in the keep-out": (cell_in_keepout, "FAIL  keep-out"),
