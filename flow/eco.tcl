@@ -8,6 +8,12 @@ foreach name {PDK_ROOT FUNCTIONAL_SDC SHIFT_SDC DETAILED_ROUTE_ARGS FASTROUTE_TC
     }
 }
 set eco_hold_margin 0.05
+# Setup is repaired to a margin as well, and a setup slack below it starts a repair round: run 18's
+# ECO stopped at -0.011 ns in its own timing and sign-off read +0.040 ns, which left the block 40 ps
+# of setup where run 14 had 118.
+namespace eval eco {
+    variable setup_margin 0.05
+}
 set eco_padding 1
 source [file join [file dirname [info script]] eco_route.tcl]
 
@@ -130,7 +136,8 @@ proc eco::paths {mode stage} {
 }
 
 proc eco::failing {figures} {
-    return [expr {[dict get $figures setup] < 0 || [dict get $figures hold] < 0
+    variable setup_margin
+    return [expr {[dict get $figures setup] < $setup_margin || [dict get $figures hold] < 0
         || [dict get $figures slew] || [dict get $figures cap] || [dict get $figures fanout]}]
 }
 
@@ -634,6 +641,203 @@ proc eco::unlock {locked cells} {
     }
 }
 
+# ROUTING LAYERS
+# The detailed router reads one layer range for every net, and met5 is open for the trunk, so it
+# left signal nets on met5 (58 on run 18's routed database, most of them across a macro row) and
+# trunk wire on met1 to met3 away from any pin (712 shapes on 196 trunk nets, four in five outside
+# the net's own guides). Both sets are routed again here, before the timing repair sees them, each
+# in a scratch session of its own: the trunk nets with met1 to met3 closed outside windows round
+# their pins, so that below met4 only the specification's pin-access stubs remain, and then the
+# signal nets with met4 as the top layer.
+namespace eval eco {
+    # Lower-layer wire within this distance of a pin is a pin-access stub (specification, Clock
+    # tree and power grid).
+    variable stub_reach [ord::microns_to_dbu 13.8]
+}
+
+proc eco::is_repeater {master} {
+    if {[$master isBlock]} {
+        return 0
+    }
+    set inputs 0
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        switch [$mterm getIoType] {
+            INPUT {incr inputs}
+            OUTPUT {incr outputs}
+        }
+    }
+    return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+# Clock nets that drive only tree buffers and clock gates, traced from the clock ports. Antenna
+# diodes are no loads of the tree.
+proc eco::trunk_topology {ports} {
+    variable block
+    set pending {}
+    foreach port $ports {
+        lappend pending [[$block findBTerm $port] getNet]
+    }
+    set seen {}
+    set trunk {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set loads 0
+        set repeaters 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+                continue
+            }
+            incr loads
+            set gated [$inst findITerm GCLK]
+            if {$gated ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+                incr repeaters
+                lappend pending [$gated getNet]
+            } elseif {[eco::is_repeater [$inst getMaster]]} {
+                incr repeaters
+                lappend pending [[$inst getFirstOutput] getNet]
+            }
+        }
+        if {$loads && $repeaters == $loads} {
+            lappend trunk $net
+        }
+    }
+    return $trunk
+}
+
+# Wire shapes of a net on li1 to met3 that are not within the stub reach of one of its pins.
+proc eco::low_wires {net} {
+    variable stub_reach
+    set boxes [eco::pin_boxes $net]
+    set count 0
+    foreach shape [eco::net_wire_shapes $net] {
+        lassign $shape layer x1 y1 x2 y2
+        if {$layer ni {li1 met1 met2 met3}} {
+            continue
+        }
+        set near 0
+        foreach box $boxes {
+            lassign $box bx1 by1 bx2 by2
+            if {$x1 >= $bx1 - $stub_reach && $x2 <= $bx2 + $stub_reach
+                && $y1 >= $by1 - $stub_reach && $y2 <= $by2 + $stub_reach} {
+                set near 1
+                break
+            }
+        }
+        incr count [expr {!$near}]
+    }
+    return $count
+}
+
+set block [ord::get_db_block]
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        if {[$block findBTerm [get_full_name $source]] ne "NULL"} {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+}
+set clock_ports [lsort -unique $clock_ports]
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set layer_trunk [eco::trunk_topology $clock_ports]
+if {![llength $layer_trunk] || $trunk_rule eq "NULL"} {
+    utl::error FLW 753 "No clock trunk found from the clock ports $clock_ports."
+}
+set layer_notes {}
+set trunk_names {}
+set trunk_low 0
+set low_nets 0
+set ruled 0
+foreach net $layer_trunk {
+    set low [eco::low_wires $net]
+    incr trunk_low $low
+    incr low_nets [expr {$low > 0}]
+    set unruled [expr {[$net getNonDefaultRule] ne $trunk_rule}]
+    if {$unruled} {
+        # The global router drops the rule from a congested net (GRT-0273).
+        $net setNonDefaultRule $trunk_rule
+        incr ruled
+    }
+    if {$low || $unruled} {
+        lappend trunk_names [$net getName]
+    }
+}
+set trunk_set {}
+foreach net $layer_trunk {
+    dict set trunk_set [$net getName] 1
+}
+set signal_names {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+        && ![dict exists $trunk_set [$net getName]] && [eco::uses_met5 $net]} {
+        lappend signal_names [$net getName]
+    }
+}
+lappend layer_notes "routing layers: [llength $layer_trunk] trunk nets traced from $clock_ports,\
+    $trunk_low lower-layer shapes beyond the stubs on $low_nets of them, $ruled without the trunk\
+    rule; [llength $signal_names] signal nets on met5"
+# The global router routes every net each time here, with the rules off as in global routing: once
+# it had routed a few nets alone (grt::add_net_to_route), a later global_route in the session left
+# new nets without guides (a trial on run 18's database), and the repair round below needs them.
+proc eco::route_globally {clock_layers report} {
+    variable block
+    set ruled_nets [lmap net [$block getNets] {
+        expr {[$net getNonDefaultRule] ne "NULL" ? [list $net [$net getNonDefaultRule]] : [continue]}
+    }]
+    foreach pair $ruled_nets {
+        [lindex $pair 0] setNonDefaultRule NULL
+    }
+    set_routing_layers -signal met1-met4 -clock $clock_layers
+    global_route -allow_congestion -congestion_iterations 30 \
+        -congestion_report_file $::env(REPORTS_DIR)/$report
+    set_routing_layers -signal met1-met4 -clock met4-met5
+    foreach pair $ruled_nets {
+        [lindex $pair 0] setNonDefaultRule [lindex $pair 1]
+    }
+}
+
+if {[llength $trunk_names] || [llength $signal_names]} {
+    source $::env(FASTROUTE_TCL)
+    eco::route_globally met4-met5 5_3_eco_congestion_trunk.rpt
+    eco::clear_wires [concat $trunk_names $signal_names]
+    eco::check_guides $trunk_names
+    if {[llength $trunk_names]} {
+        eco::route_changed $trunk_names met5 1
+        lappend layer_notes "routing layers: [llength $trunk_names] trunk nets routed again with met1\
+            to met3 closed outside their pin windows, [llength $eco::tight] of them at the layers'\
+            own spacing $eco::tight, [llength $eco::unfenced] of them at last without the fence\
+            $eco::unfenced, [llength $eco::displaced] signal nets in their way left to the signal\
+            pass"
+    }
+    set signal_names [lsort -unique [concat $signal_names $eco::displaced]]
+    if {[llength $signal_names]} {
+        # The leaf clock nets among them route as signals, with met4 on top.
+        eco::route_globally met1-met4 5_3_eco_congestion_signals.rpt
+        eco::check_guides $signal_names
+        eco::route_changed $signal_names met4
+        lappend layer_notes "routing layers: [llength $signal_names] signal nets routed again with\
+            met4 on top, [llength $eco::released] held nets in their way with them"
+    }
+    set trunk_low 0
+    foreach net $layer_trunk {
+        incr trunk_low [eco::low_wires $net]
+    }
+    set high [lmap name [concat $signal_names $eco::released] {
+        expr {[eco::uses_met5 [$block findNet $name]] ? $name : [continue]}
+    }]
+    lappend layer_notes "routing layers after: $trunk_low lower-layer trunk shapes beyond the\
+        stubs, [llength $high] of the signal nets routed again on met5"
+}
+
 # BEFORE
 eco::extract
 set figures {}
@@ -710,7 +914,7 @@ set fixed_trunk_nets 0
 foreach name $clock_nets {
     set net [$block findNet $name]
     set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+    if {$rule ne "NULL" && [string match clock_trunk* [$rule getName]]} {
         incr trunk_nets
         incr fixed_trunk_nets [eco::fixed $net]
     }
@@ -799,7 +1003,7 @@ while {$failing && $rounds < $max_rounds} {
     # The new nets are timed with placement estimates until they are routed, so slew and
     # capacitance are repaired to a 10% margin.
     log_cmd repair_design -verbose -slew_margin 10 -cap_margin 10
-    repair_timing_helper -setup -max_iterations 200
+    repair_timing_helper -setup -max_iterations 200 -setup_margin $eco::setup_margin
     repair_timing_helper -hold -hold_margin $eco_hold_margin
 
     # SHIFT MODE HOLD
@@ -810,7 +1014,7 @@ while {$failing && $rounds < $max_rounds} {
     # FUNC SETUP AGAIN
     set eco::stale_nets [eco::changed_nets $round_start]
     eco::read_mode func
-    repair_timing_helper -setup -max_iterations 100
+    repair_timing_helper -setup -max_iterations 100 -setup_margin $eco::setup_margin
 
     # LEGALISATION
     lassign $round_start cells_before
@@ -858,17 +1062,16 @@ while {$failing && $rounds < $max_rounds} {
     # detailed routing, and the incremental router stopped on them (GRT-0703, run 07), so every net
     # is routed globally again, with the trunk rule off as in global routing. The router follows
     # the new guides only for the changed nets, whose wiring is removed.
-    set trunk_rule [$block findNonDefaultRule clock_trunk]
-    set trunk_nets [lmap net [$block getNets] {
-        expr {[$net getNonDefaultRule] eq $trunk_rule ? $net : [continue]}
+    set ruled_nets [lmap net [$block getNets] {
+        expr {[$net getNonDefaultRule] ne "NULL" ? [list $net [$net getNonDefaultRule]] : [continue]}
     }]
-    foreach net $trunk_nets {
-        $net setNonDefaultRule NULL
+    foreach pair $ruled_nets {
+        [lindex $pair 0] setNonDefaultRule NULL
     }
     global_route -allow_congestion -congestion_iterations 30 \
         -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
-    foreach net $trunk_nets {
-        $net setNonDefaultRule $trunk_rule
+    foreach pair $ruled_nets {
+        [lindex $pair 0] setNonDefaultRule [lindex $pair 1]
     }
     eco::clear_wires $changed
     set guided_down [eco::guide_nets_down $changed]
@@ -950,7 +1153,7 @@ dict for {name shapes} $final_wires {
         if {[dict exists $clock_set $name]} {
             lappend clock_wired $name
             set rule [[$block findNet $name] getNonDefaultRule]
-            if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+            if {$rule ne "NULL" && [string match clock_trunk* [$rule getName]]} {
                 lappend trunk_wired $name
             }
         }
@@ -1004,6 +1207,9 @@ foreach mode {func shift} {
 }
 eco::note ""
 eco::note $clock_line
+foreach line $layer_notes {
+    eco::note $line
+}
 foreach line $round_notes {
     eco::note $line
 }

@@ -6,6 +6,10 @@
 namespace eval eco {
     variable route_script [file normalize [info script]]
     variable released {}
+    variable displaced {}
+    variable unfenced {}
+    variable tight {}
+    variable route_calls 0
 }
 
 # SHAPES
@@ -63,7 +67,7 @@ proc eco::def_patches {file wanted} {
 }
 
 # SCRATCH SESSION
-proc eco::route_scratch {base} {
+proc eco::route_scratch {base top fence route_args} {
     read_lef $::env(TECH_LEF)
     read_lef $::env(SC_LEF)
     if {[info exists ::env(ADDITIONAL_LEFS)]} {
@@ -148,11 +152,29 @@ proc eco::route_scratch {base} {
     utl::info FLW 780 "$held nets held as special wiring ($held_shapes shapes),\
         [llength $names] nets to route."
 
+    # FENCE
+    # Obstructions on the lower layers outside the pin windows keep the nets routed here on the
+    # layers above them beyond their pins.
+    if {$fence ne ""} {
+        set channel [open $fence]
+        set obstructions 0
+        foreach line [split [string trim [read $channel]] \n] {
+            lassign $line layer x1 y1 x2 y2
+            odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
+            incr obstructions
+        }
+        close $channel
+        utl::info FLW 798 "$obstructions fence obstructions outside the pin windows."
+    }
+
     # ROUTING
-    # As in the flow's detailed routing, met5 is open to signals, since the SRAM address nets of
-    # run 11 could reach their pins across a macro row only there (334 markers with met4 on top).
-    set_routing_layers -signal met1-met5 -clock met4-met5
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
+    # The router reads one layer range for the session: met4 on top for signals, met5 for the trunk.
+    if {$top eq "met4"} {
+        set_routing_layers -signal met1-met4 -clock met1-met4
+    } else {
+        set_routing_layers -signal met1-$top -clock met4-$top
+    }
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt {*}$route_args
     set markers [drt::detailed_route_num_drvs]
 
     # ANTENNAS
@@ -167,12 +189,13 @@ proc eco::route_scratch {base} {
             $inst setPlacementStatus LOCKED
         }
     }
+    # Behind a fence the nets without a marker may keep their wires, so they take their diodes
+    # here even while markers remain.
     set antenna_rounds 0
-    while {$markers == 0 && $antenna_rounds < 3 && [check_antennas]} {
+    while {($markers == 0 || $fence ne "") && $antenna_rounds < 3 && [check_antennas]} {
         incr antenna_rounds
         repair_antennas
-        detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
-            {*}$::env(DETAILED_ROUTE_ARGS)
+        detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt {*}$route_args
         set markers [drt::detailed_route_num_drvs]
     }
     set channel [open $base.diodes.part w]
@@ -364,109 +387,109 @@ proc eco::root {parents index} {
     return $index
 }
 
-# ROUTING OF THE NAMED NETS
-proc eco::route_changed {names} {
-    variable route_script
-    set names [lsort -unique $names]
-    if {![llength $names]} {
-        return 0
+# FENCE
+# Windows reach this far round each pin of a net routed behind a fence, inside the specification's
+# pin-access stub of 13.8 um.
+namespace eval eco {
+    variable fence_window_um 13.4
+}
+
+proc eco::pin_boxes {net} {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    set block [ord::get_db_block]
-    set tech [ord::get_db_tech]
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+
+# The fence: rectangles on met1 to met3 that cover the die except the windows round the pins of
+# the named nets, made band by band between the windows' lower and upper edges.
+proc eco::write_fence {names file} {
+    variable block
+    variable fence_window_um
+    set fence_window [ord::microns_to_dbu $fence_window_um]
+    set die [$block getDieArea]
+    set windows {}
     foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net isSpecial]} {
-            utl::error FLW 783 "$name is not a signal net of the block."
-        }
-        if {[$net getWire] ne "NULL"} {
-            utl::error FLW 784 "The net $name still has a wire."
+        foreach box [eco::pin_boxes [$block findNet $name]] {
+            lassign $box x1 y1 x2 y2
+            lappend windows [list [expr {max([$die xMin], $x1 - $fence_window)}] \
+                [expr {max([$die yMin], $y1 - $fence_window)}] \
+                [expr {min([$die xMax], $x2 + $fence_window)}] \
+                [expr {min([$die yMax], $y2 + $fence_window)}]]
         }
     }
-
-    # SCRATCH ROUTING
-    # A held wire can cover a pin of a new or resized cell, which the router then cannot reach.
-    # The held nets that the markers name are therefore routed again with the changed nets, up to
-    # three times, but never a clock trunk net.
-    variable released
-    set base $::env(OBJECTS_DIR)/5_3_eco_route
-    set drc_report $::env(REPORTS_DIR)/5_3_eco_drc.rpt
-    for {set attempt 1} {1} {incr attempt} {
-        file delete $base.wires $base.wires.part $base.diodes $drc_report
-        write_def $base.def
-        write_guides $base.guide
-        set channel [open $base.nets w]
-        puts $channel [join $names \n]
-        close $channel
-        set channel [open $base.tcl w]
-        puts $channel [list source $route_script]
-        puts $channel [list eco::route_scratch $base]
-        close $channel
-        set log $::env(LOG_DIR)/5_3_eco_route_$attempt.log
-        if {[catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) \
-                -exit $base.tcl >& $log} message]} {
-            utl::error FLW 785 "The scratch routing session failed ($message), see $log."
-        }
-        if {![file exists $base.wires]} {
-            utl::error FLW 786 "The scratch routing session wrote no wires, see $log."
-        }
-        set channel [open $base.wires]
-        set lines [split [string trim [read $channel]] \n]
-        close $channel
-        lassign [lindex $lines end] last label markers
-        if {$last ne "" || $label ne "markers" || ![string is integer -strict $markers]
-            || [llength $lines] != [llength $names] + 1} {
-            utl::error FLW 787 "$base.wires is incomplete."
-        }
-        if {$markers == 0} {
-            break
-        }
-
-        # HELD NETS IN THE WAY
-        set channel [open $drc_report]
-        set sources [regexp -all -inline -line {^\s*srcs:.*$} [read $channel]]
-        close $channel
-        set routed {}
-        foreach name $names {
-            dict set routed $name 1
-        }
-        set blocking {}
-        foreach line $sources {
-            foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-                if {![dict exists $routed $name]} {
-                    dict set blocking $name 1
-                }
-            }
-        }
-        # A supply net that a marker names (a short against a rail) has no wire to release, and
-        # destroying its empty wire crashed the session (SIGSEGV in dbWire::destroy, run 16), so
-        # only signal nets are released; a marker left on a rail then ends in FLW-0788.
-        set blocking [lmap name [dict keys $blocking] {
-            set net [$block findNet $name]
-            expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
-                ? $name : [continue]}
-        }]
-        set trunk [lmap name $blocking {
-            set rule [[$block findNet $name] getNonDefaultRule]
-            expr {$rule ne "NULL" && [$rule getName] eq "clock_trunk" ? $name : [continue]}
-        }]
-        if {$attempt == 3 || ![llength $blocking] || [llength $trunk]} {
-            utl::error FLW 788 "The scratch routing left $markers markers after $attempt attempts\
-                ([llength $trunk] trunk nets among the nets in the way), see $drc_report."
-        }
-        foreach name $blocking {
-            set wire [[$block findNet $name] getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-        }
-        lappend released {*}$blocking
-        lappend names {*}$blocking
-        set names [lsort -unique $names]
-        utl::info FLW 795 "Attempt $attempt left $markers markers; [llength $blocking] held nets in\
-            the way are routed again with the changed nets."
+    set edges [list [$die yMin] [$die yMax]]
+    foreach window $windows {
+        lappend edges [lindex $window 1] [lindex $window 3]
     }
+    set edges [lsort -integer -unique $edges]
+    set windows [lsort -integer -index 1 $windows]
+    set rectangles {}
+    set active {}
+    set next 0
+    for {set band 0} {$band < [llength $edges] - 1} {incr band} {
+        set y1 [lindex $edges $band]
+        set y2 [lindex $edges [expr {$band + 1}]]
+        while {$next < [llength $windows] && [lindex $windows $next 1] <= $y1} {
+            lappend active [lindex $windows $next]
+            incr next
+        }
+        set active [lmap window $active {expr {[lindex $window 3] > $y1 ? $window : [continue]}}]
+        set x [$die xMin]
+        foreach span [lsort -integer -index 0 [lmap window $active {lrange $window 0 2}]] {
+            lassign $span left - right
+            if {$left > $x} {
+                lappend rectangles [list $x $y1 $left $y2]
+            }
+            set x [expr {max($x, $right)}]
+        }
+        if {$x < [$die xMax]} {
+            lappend rectangles [list $x $y1 [$die xMax] $y2]
+        }
+    }
+    set channel [open $file w]
+    foreach layer {met1 met2 met3} {
+        foreach rectangle $rectangles {
+            puts $channel [list $layer {*}$rectangle]
+        }
+    }
+    # The router set trunk vias on met4 inside an SRAM's outline, between its edge pins and its
+    # obstruction, and the rule's double spacing to the obstruction then left two markers that 20
+    # passes did not clear (run 18's database), so met4 is closed over each macro and 1 um round it.
+    set margin [ord::microns_to_dbu 1.0]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            puts $channel [list met4 [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        }
+    }
+    close $channel
+    return [list [llength $windows] [llength $rectangles]]
+}
 
-    # DIODES IN
+proc eco::destroy_wires {names} {
+    set block [ord::get_db_block]
+    foreach name $names {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+
+# DIODES IN
+proc eco::add_diodes {base log} {
+    set block [ord::get_db_block]
     if {![file exists $base.diodes]} {
         utl::error FLW 796 "The scratch routing session wrote no diode list, see $log."
     }
@@ -489,11 +512,19 @@ proc eco::route_changed {names} {
     }
     utl::info FLW 797 "[expr {[llength $diode_lines] - 1}] diodes from\
         [lindex $diode_lines end 2] antenna rounds in the scratch session."
+}
 
-    # WIRES IN
-    # The router writes every segment and via as a path of its own, without junctions.
+# WIRES IN
+# The router writes every segment and via as a path of its own, without junctions. Nets in skip
+# keep no wire.
+proc eco::copy_wires {lines skip} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
     foreach line [lrange $lines 0 end-1] {
         lassign $line name operations shapes
+        if {[dict exists $skip $name]} {
+            continue
+        }
         set net [$block findNet $name]
         if {![llength $operations]} {
             continue
@@ -540,6 +571,189 @@ proc eco::route_changed {names} {
             utl::error FLW 790 "The copied wire of $name differs from the scratch session's."
         }
     }
+
+}
+
+# ROUTING OF THE NAMED NETS
+# The trunk rule's double width with the layers' own spacing, for trunk nets that the router
+# cannot route at double spacing: in run 18's database a clock gate in the row under an SRAM left a
+# met4 via 0.59 um from the macro's obstruction, against the rule's 0.60 um, through 20 passes.
+proc eco::tight_rule {} {
+    set block [ord::get_db_block]
+    set rule [$block findNonDefaultRule clock_trunk_tight]
+    if {$rule eq "NULL"} {
+        set tech [ord::get_db_tech]
+        set widths {}
+        set spacings {}
+        foreach name {met4 met5} {
+            set layer [$tech findLayer $name]
+            lappend widths $name [expr {2.0 * [ord::dbu_to_microns [$layer getWidth]]}]
+            lappend spacings $name [ord::dbu_to_microns [$layer getSpacing]]
+        }
+        create_ndr -name clock_trunk_tight -width $widths -spacing $spacings
+        set rule [$block findNonDefaultRule clock_trunk_tight]
+    }
+    return $rule
+}
+
+# Signals route with met4 as the top layer. The trunk takes met5 as well and a fence: then a held
+# signal net in the way is not routed with the trunk, since the fence would hold it too, but loses
+# its wire and is left to the caller (eco::displaced), and a held trunk net in the way is routed
+# with the trunk. Once only routed nets, supplies, macros and the fence meet at the markers, the
+# nets without a marker keep their wires and the others are routed again behind the fence. Nets
+# still at a marker after the fourth attempt keep the double width at the layers' own spacing
+# (eco::tight), and after the sixth they are routed without the fence (eco::unfenced).
+proc eco::route_changed {names {top met4} {fenced 0}} {
+    variable route_script
+    set names [lsort -unique $names]
+    if {![llength $names]} {
+        return 0
+    }
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            utl::error FLW 783 "$name is not a signal net of the block."
+        }
+        if {[$net getWire] ne "NULL"} {
+            utl::error FLW 784 "The net $name still has a wire."
+        }
+    }
+
+    # SCRATCH ROUTING
+    # A held wire can cover a pin of a new or resized cell, which the router then cannot reach.
+    # The held nets that the markers name are therefore routed again with the changed nets, up to
+    # three times, but never a clock trunk net. Behind a fence, the first attempt stops after six
+    # passes, since the markers against held signal wires stood still from the fifth (run 18's
+    # database: 2,465, 228, 139, 64, 62, 60, 60).
+    variable released
+    variable displaced
+    variable unfenced
+    variable tight
+    variable route_calls
+    incr route_calls
+    set base $::env(OBJECTS_DIR)/5_3_eco_route
+    set drc_report $::env(REPORTS_DIR)/5_3_eco_drc.rpt
+    set fence [expr {$fenced ? "$base.fence" : ""}]
+    set all_names $names
+    for {set attempt 1} {1} {incr attempt} {
+        file delete $base.wires $base.wires.part $base.diodes $drc_report
+        write_def $base.def
+        write_guides $base.guide
+        set channel [open $base.nets w]
+        puts $channel [join $names \n]
+        close $channel
+        set route_args $::env(DETAILED_ROUTE_ARGS)
+        if {$fence ne ""} {
+            lassign [eco::write_fence $names $fence] windows rectangles
+            utl::info FLW 799 "Fence of $rectangles rectangles a layer round $windows pin windows."
+            if {$attempt == 1} {
+                set route_args [regsub -- {-droute_end_iter \d+} $route_args {-droute_end_iter 6}]
+            }
+        }
+        set channel [open $base.tcl w]
+        puts $channel [list source $route_script]
+        puts $channel [list eco::route_scratch $base $top $fence $route_args]
+        close $channel
+        set log $::env(LOG_DIR)/5_3_eco_route_${route_calls}_$attempt.log
+        if {[catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) \
+                -exit $base.tcl >& $log} message]} {
+            utl::error FLW 785 "The scratch routing session failed ($message), see $log."
+        }
+        if {![file exists $base.wires]} {
+            utl::error FLW 786 "The scratch routing session wrote no wires, see $log."
+        }
+        set channel [open $base.wires]
+        set lines [split [string trim [read $channel]] \n]
+        close $channel
+        lassign [lindex $lines end] last label markers
+        if {$last ne "" || $label ne "markers" || ![string is integer -strict $markers]
+            || [llength $lines] != [llength $names] + 1} {
+            utl::error FLW 787 "$base.wires is incomplete."
+        }
+        if {$markers == 0} {
+            break
+        }
+
+        # NETS AT THE MARKERS
+        set channel [open $drc_report]
+        set sources [regexp -all -inline -line {^\s*srcs:.*$} [read $channel]]
+        close $channel
+        set routed {}
+        foreach name $names {
+            dict set routed $name 1
+        }
+        set blocking {}
+        set marked {}
+        foreach line $sources {
+            foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+                if {[dict exists $routed $name]} {
+                    dict set marked $name 1
+                } else {
+                    dict set blocking $name 1
+                }
+            }
+        }
+        # A supply net that a marker names (a short against a rail) has no wire to release, and
+        # destroying its empty wire crashed the session (SIGSEGV in dbWire::destroy, run 16), so
+        # only signal nets are released; a marker left on a rail then ends in FLW-0788.
+        set blocking [lmap name [dict keys $blocking] {
+            set net [$block findNet $name]
+            expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+                ? $name : [continue]}
+        }]
+        set trunk [lmap name $blocking {
+            set rule [[$block findNet $name] getNonDefaultRule]
+            expr {$rule ne "NULL" && [string match clock_trunk* [$rule getName]] ? $name : [continue]}
+        }]
+        if {$fenced && $attempt < 8} {
+            # Held signal nets in the way lose their wires, and held trunk nets in the way join the
+            # trunk nets routed here. Once the markers hold only nets routed here, supplies, macros
+            # and the fence, or from the fourth attempt on, the routed nets without a marker keep
+            # their wires (with every diode of the session) and the others are routed again.
+            set signals [lmap name $blocking {expr {$name in $trunk ? [continue] : $name}}]
+            eco::destroy_wires [concat $signals $trunk]
+            lappend displaced {*}$signals
+            lappend all_names {*}$trunk
+            if {($attempt >= 4 || ![llength $blocking]) && [dict size $marked] < [llength $names]} {
+                eco::add_diodes $base $log
+                eco::copy_wires $lines $marked
+                set names [dict keys $marked]
+            }
+            set names [lsort -unique [concat $names $trunk]]
+            if {$attempt >= 4} {
+                set rule [eco::tight_rule]
+                foreach name $names {
+                    [$block findNet $name] setNonDefaultRule $rule
+                }
+                lappend tight {*}$names
+            }
+            if {$attempt >= 6 && $fence ne ""} {
+                set fence ""
+                lappend unfenced {*}$names
+            }
+            utl::info FLW 800 "Attempt $attempt left $markers markers; [llength $signals] held signal\
+                nets in the way lose their wires, [llength $trunk] held trunk nets in the way join\
+                the [llength $names] nets routed again[expr {$attempt >= 4 ? " at the layers' own\
+                spacing" : ""}][expr {$fence eq "" ? " without the fence" : ""}]."
+            continue
+        }
+        if {$attempt >= 3 || ![llength $blocking] || [llength $trunk] || $fenced} {
+            utl::error FLW 788 "The scratch routing left $markers markers after $attempt attempts\
+                ([llength $trunk] trunk nets among the nets in the way), see $drc_report."
+        }
+        eco::destroy_wires $blocking
+        lappend released {*}$blocking
+        lappend names {*}$blocking
+        lappend all_names {*}$blocking
+        set names [lsort -unique $names]
+        utl::info FLW 795 "Attempt $attempt left $markers markers; [llength $blocking] held nets in\
+            the way are routed again with the changed nets."
+    }
+    eco::add_diodes $base $log
+    eco::copy_wires $lines {}
+    set names [lsort -unique $all_names]
 
     # CHECKS
     set unrouted {}
