@@ -105,8 +105,8 @@ The plan was checked before design work in three passes, each made from the requ
    * - C1
      - The detailed router reads its layer range once per session. With met5 open for the clock trunk, 118 signal nets took met5 in run 05, several of them down onto SRAM address pins, which broke the antenna rule on 8 nets and drew diodes onto the address nets.
      - blocks sign-off
-     - None yet, after three attempts (runs 05 to 07): with met4 as the top layer the signals do not converge at the 60 um macro gaps, since met4 is closed over the SRAMs. Every net routes in one session with met5 open, and the global routes keep signals on met1 to met4, which left 34 nets on met5 in run 07. Wider macro gaps are the fix that the floorplan needs.
-     - ``scripts/check_clock.py`` signal layers; run 07
+     - Every net still routes in one session with met5 open, and the global routes keep signals on met1 to met4. The ECO stage then routes the signal nets left on met5 again in a session of their own, every other net held, with met4 on top (8bf4f08): on run 18's routed database the 58 nets routed with no marker in one attempt and 8.1 mm less wire. Three earlier attempts (runs 05 to 07) routed all signals with met4 on top beside routed or reroutable nets and did not converge at the macro gaps, and wider gaps (run 15) changed nothing.
+     - ``scripts/check_clock.py`` signal layers; run 19
    * - C2
      - The register behind each SRAM read-data pin was placed up to 90 um away, which loaded the pin with up to 100 fF against its 27.6 fF.
      - blocks sign-off
@@ -130,8 +130,8 @@ The plan was checked before design work in three passes, each made from the requ
    * - C6
      - Routed alone with met5 open, the trunk still takes 13,357 um of met1 to met3 beyond its pin-access stubs, mostly east-west met3 runs, because the double-width rule covers only met4 and met5; held to met4 and met5 it does not route.
      - blocks sign-off
-     - None yet, after three attempts (run 06 record).
-     - ``scripts/check_clock.py`` trunk layers
+     - Open after five attempts. The ECO stage routes the trunk nets with such wire again behind a fence, met1 to met3 closed outside windows of 13.4 um round their pins (8bf4f08): 712 wires went to 478 on run 18's routed database, since the windows of all those nets' pins together still let a net run low between two of its own pins under 27 um apart (258 wires) or through other nets' windows (220). Narrower windows are the next step (run record 'Run 19').
+     - ``scripts/check_clock.py`` trunk layers; run 19
    * - C7
      - A trunk routed in a pass of its own and held as FIXED wiring kept its met1 pin-access wires beside signal pins, and the detailed router stalled at about 500 markers against them (run 07).
      - blocks sign-off
@@ -202,3 +202,23 @@ The plan was checked before design work in three passes, each made from the requ
      - breaks CI
      - CI's placement checks read the legalised placement (fc0bcc6).
      - ``make ci``
+   * - C21
+     - The clock check counted a trunk net with an antenna diode as a signal net, since the diode's pin is a load that is neither a tree buffer nor a clock gate: 9 trunk nets of run 18 failed the signal rule with their met5, and their lower wire and single width escaped the trunk rules.
+     - weakens a check
+     - Diodes are left out of a trunk net's loads (14132dc). A case with a diode and a met3 run on a trunk net is caught; the earlier check read it unchanged.
+     - ``python3 tests/cases/bad_clock.py``; run 19
+   * - C22
+     - After the global router had routed a few nets alone (``grt::add_net_to_route``), a later full ``global_route`` in the same session left a new net without guides, and the ECO stopped (FLW-0745, a trial on run 18's database).
+     - breaks the flow
+     - The ECO's layer pass routes every net globally each time, and the repair round routes nets alone only after its last full global routing (8bf4f08).
+     - run 19
+   * - C23
+     - Four trunk nets with pins in the cell row against an SRAM's edge could not be routed at the trunk rule's double spacing: a met4 via stayed 0.59 um from the macro's obstruction against 0.60 um through 20 passes (run 18's database).
+     - blocks sign-off
+     - From the layer pass's fifth attempt, such nets keep double width at the layers' own spacing (rule ``clock_trunk_tight``), which the specification allows, since it asks the trunk for double width. One of them then left a met5 gap (C24).
+     - ECO report ``5_3_eco.rpt``; run 19
+   * - C24
+     - ``clk_trunk_sector_south_west_20``, routed at ``clock_trunk_tight``, has two wrong-way met5 legs 0.48 um apart joined at their top, a same-net gap that the scratch session's router did not report; sign-off's router check, which holds every net to the LEF's spacing, and the kit's deck (m5.2) each find it (run 19).
+     - blocks sign-off
+     - None yet; in ``signoff/pending``. Release 1.2 (run 18), without the layer pass, has no such gap.
+     - sign-off routing and drc; run 19

@@ -177,3 +177,12 @@ Figures are at the slow corner unless marked. Setup and hold are WNS in ns.
      - 0 router and 0 deck markers; DRC and LVS pass
      - 485,054 (sign-off's cell area)
      - 16-tile-strips.rst
+   * - 19
+     - ``make signoff`` from a clean clone (8bf4f08): the ECO's layer pass for the trunk and signal layer rules, setup repaired to 0.05 ns; not a release: SIGNOFF FAIL on one met5 gap (routing, drc), trunk layer check fails
+     - +0.061 (func, extracted)
+     - 0.000
+     - +0.435 ss, +0.093 ff (func); +0.435 ss, +0.093 ff (shift)
+     - 0 edges
+     - 1 router marker and 1 deck marker (m5.2), the same same-net met5 gap on a trunk net; LVS passes
+     - 484,969 (sign-off's cell area)
+     - 19-layer-pass.rst
