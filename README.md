@@ -37,7 +37,7 @@ Every figure is from run 19, `make signoff` from a clean checkout of commit 8bf4
 | mutants | at least 85% of the draw and 70% of the control draw | 30 of 30 counted caught (32 drawn, 1 set aside by rule, 1 equivalent), 20 of 20 control caught | sign-off mutants |
 | coverage | 90% of lines and branches | 650 of 652 lines (99.7%), 266 of 269 branches (98.9%) | sign-off coverage |
 | equivalence, RTL match, crossings, structure | | pass | sign-off equiv, rtl, crossings, structure |
-| CI | 20 minutes on a clean clone | **20.8 min** at commit 0380248 with the machine to itself (CI now runs resizing and legalisation too, about 3 minutes; 14.7 min at 578ede4); 25.0 min at 8bf4f08 with run 19 and a trial beside it; all with an empty HOME | `.ci/run` |
+| CI | 20 minutes on a clean clone | **20.8 min** at commit 0380248 with the machine to itself (CI now runs resizing and legalisation too, about 3 minutes; 14.7 min at 578ede4); 25.0 min at 8bf4f08 with run 19 and a trial beside it, 22.2 min at fa3b975 with a trial beside it; all with an empty HOME | `.ci/run` |
 
 ## Status
 
