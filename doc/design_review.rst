@@ -220,5 +220,5 @@ The plan was checked before design work in three passes, each made from the requ
    * - C24
      - ``clk_trunk_sector_south_west_20``, routed at ``clock_trunk_tight``, has two wrong-way met5 legs 0.48 um apart joined at their top, a same-net gap that the scratch session's router did not report; sign-off's router check, which holds every net to the LEF's spacing, and the kit's deck (m5.2) each find it (run 19).
      - blocks sign-off
-     - None yet; in ``signoff/pending``. Release 1.2 (run 18), without the layer pass, has no such gap.
+     - Open, in ``signoff/pending``. A trial with double spacing kept on met5 and relaxed on met4 only left no marker in sign-off's routing group on run 19's routed database (run record 'Run 19'); not yet in the flow. Release 1.2 (run 18), without the layer pass, has no such gap.
      - sign-off routing and drc; run 19

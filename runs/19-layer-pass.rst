@@ -172,8 +172,20 @@ Figures of run 19 against run 18 (sign-off's ``report.json``, ``scripts/clock_sh
 
 CI (``.ci/run`` on a clean clone of 8bf4f08 with an empty HOME) passed in 25.0 minutes with run 19 and the 4 um trial beside it.
 
+Trial: double spacing kept on met5
+----------------------------------
+
+After run 19, the ECO stage ran again on its routed database with the relaxed rule at the layers' own spacing on met4 only and double spacing kept on met5 (a copy of the scripts, eight threads, CI beside it). The trunk's fifth and sixth attempts left 18 and 13 markers, and the seventh routed the same four nets without the fence, with no marker; the signal pass routed 64 nets (2 held nets with them) and the repair ended at +0.010 ns setup in the ECO's own timing. After the fill and the final report (``make do-finish``), sign-off's routing group alone on that database (``signoff run --only routing``, 5 minutes) found no marker; it failed only on the pending row, which nothing failed under:
+
+.. code-block:: text
+
+   FAIL  routing      6 of 7 items passed, 278 s
+           fail pending/rules/Metal_Spacing/met5: nothing fails under the pending row yellowhammer_ssp:routing:rules/Metal_Spacing/met5: remove the row
+
+The clock check's layer rules on it read 491 trunk wires below met4 beyond a stub (four nets routed without the fence), trunk width and signal layers passing. The deck (drc) was not run on it. This is the first attempt at the met5 gap; it is not in this commit, and a full run must confirm it before a release.
+
 Next
 ----
 
-- The met5 gap: the tight rule left the router free to make a notch that it did not check. Keeping the double spacing on met5 for those nets and relaxing met4 alone (the first trial's marker was a met4 via at 0.59 um from an SRAM's obstruction) is the first thing to try, on run 19's routed database.
+- The met5 gap: the relaxed rule left the router free to make a notch that it did not check. Keeping the double spacing on met5 and relaxing met4 alone cleared sign-off's routing group in the trial above; it needs a full ``make signoff`` with the deck, and a fence that those four nets can route behind.
 - Narrower windows (4 um left 81 wires, the trial above), with antenna rounds only in the attempt whose wires are kept and a last step for the few nets that do not route behind the fence.

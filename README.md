@@ -57,7 +57,7 @@ Closed in run 19 (record 'Run 19'):
 
 Open, each in `signoff/pending` with its figure, its attempts and its cause:
 
-- the met5 gap (routing and drc): it came with the rule `clock_trunk_tight` (double width at the layers' own spacing), which the layer pass gives to the four trunk nets that it cannot route at double spacing beside an SRAM's edge; the scratch session's router did not report it. No attempt yet.
+- the met5 gap (routing and drc): it came with the rule `clock_trunk_tight` (double width at the layers' own spacing), which the layer pass gives to the four trunk nets that it cannot route at double spacing beside an SRAM's edge; the scratch session's router did not report it. A trial on run 19's routed database with double spacing kept on met5 (met4 relaxed only) left no marker in sign-off's routing group, with those four nets routed without the fence (491 trunk wires); the deck was not run on it and it is not in the flow yet.
 - trunk layers: 478 trunk wires lie below met4 beyond a pin stub (run 18's database: 712). The ECO routes the trunk nets with such wire again behind a fence, met1 to met3 closed outside windows of 13.4 um round their pins, but the windows of all those nets together let a net run low between two of its own pins less than 27 um apart (258 wires) or through other nets' windows (220). A trial with 4 um windows on run 18's database left 81 wires, 33 of them on six nets that it had to route without the fence, and took 86 minutes. Five attempts so far (runs 05, 06 twice, the run 15 trial, run 19).
 
 Weaknesses that the figures carry:
