@@ -65,7 +65,7 @@ Weaknesses that the figures carry:
 - timing rests on the SRAMs' typical-only Liberty with a 10% derate, so every path through a macro, and the power and IR figures of the macros, are estimates;
 - the kit's SRAM LEF gives no antenna gate area, and the project's macro view assumes 0.06 um2 on every SRAM input (`flow/macro_views.py`), so the antenna figures at SRAM pins rest on that assumption;
 - the ECO's own checks (no router marker, no open, every changed net routed, copied wires equal to the scratch session's) were each seen to fail once on a damaged input during its development on run 11's database, but the stand-in inputs used for that are not in the repository; the layer pass has met only run 18's routed database (in trials and in run 19, which repeats it up to that stage);
-- the ECO stage takes 35 minutes (11 in run 18), most of it in the trunk's five scratch sessions;
+- the ECO stage takes 35 minutes (11 in run 18), most of it in the trunk's five scratch sessions, and its report names a net at the relaxed trunk rule once for every attempt that gave it the rule (12 names for 4 nets in the trial with met5 kept at double spacing);
 - run 16's routed database has more long detours than run 14's (35 signal nets over twice their span plus 300 um, against 20), the largest across template row 1 round its ends, and why the new placement leaves the gaps between its SRAMs less room was not read;
 - CI takes 20.8 minutes with the machine to itself (0380248), over the 20-minute aim, since the floorplan check reads the legalised placement; global placement takes about 10 of those minutes and was left as it is, since it shapes the released placement;
 - the hand-off views and the tables in `doc/integration_pins.rst`, `doc/integration_clocks.rst` and `doc/integration_scan.rst` are release 1.2's (run 18); run 19's were not built.
