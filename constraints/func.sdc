@@ -81,9 +81,10 @@ set_output_delay {*}$axi_clock -max 10.2 $axi_outputs
 set_output_delay {*}$axi_clock -min 0.0 $axi_outputs
 
 # RESETS
-# Each reset asserts asynchronously and is released by the synchroniser of its own domain. The
-# input delay only names the domain, since a bound of one core period replaces the recovery check
-# at the pin and hold is not checked there.
+# Each reset enters only the reset synchronisers, at a reset pin where its copy asserts at once and
+# at the first stage's data pin where the copy asserts at a clock edge. The input delay only names
+# the domain, since a bound of one core period replaces the recovery or setup check at the pin and
+# hold is not checked there.
 set_input_delay 0.0 -clock clk [get_ports rst_n]
 set_input_delay 0.0 -clock axi_clk [get_ports axi_rst_n]
 set_input_delay 0.0 -clock afe_clk [get_ports afe_rst_n]
@@ -110,7 +111,7 @@ proc ingress_registers {clock} {
 set afe_side [ingress_registers afe_clk]
 set core_side [ingress_registers clk]
 
-# The Gray write pointer reaches clk through a two-stage synchroniser, and the FIFO words are read
+# The Gray write pointer reaches clk through a three-stage synchroniser, and the FIFO words are read
 # by clk, through the read side and the lane, only after their pointer has crossed. One core period
 # keeps the pointer bits within one code step of each other and every word settled before any clk
 # register or macro pin takes it. Hold has no meaning across the crossing.

@@ -67,14 +67,8 @@ module ssp_axi (
   logic read_data_clk;
 
   // CORE RESET STATE
-  // The link reset asserts asynchronously whenever rst_n does, so the protocol logic, which keeps
-  // running, sees it only through a synchroniser.
-  ssp_sync u_link_sync (
-    .clk      (axi_clk),
-    .rst_n    (axi_rst_n),
-    .data_in  (axi_link_rst_n),
-    .data_out (link_up)
-  );
+  // The link copy of the resets asserts at an axi_clk edge, so it serves the protocol logic directly.
+  assign link_up = axi_link_rst_n;
 
   // HANDSHAKES
   assign aw_accept = s_axi_awvalid & s_axi_awready;
@@ -124,7 +118,7 @@ module ssp_axi (
     end
   end
 
-  // Ready outputs clear at once when the core enters reset, so that nothing is accepted during it
+  // Ready outputs clear with the link copy, so that nothing is accepted while the core is in reset
   always_ff @(posedge axi_clk or negedge axi_link_rst_n) begin
     if (!axi_link_rst_n) begin
       s_axi_awready <= 1'b0;

@@ -113,9 +113,14 @@ module ssp_ingress (
   logic        head_gap;
   logic        fifo_pop;
 
+  // The write side clears its pointer at once on a reset, while the read side clears at a clk edge
+  // up to two cycles later. A third stage keeps the cleared pointer from reaching the read side
+  // before its own reset does.
   generate
     for (bit_index = 0; bit_index < 4; bit_index++) begin : g_write_gray_sync
-      ssp_sync u_sync (
+      ssp_sync #(
+        .STAGES (3)
+      ) u_sync (
         .clk      (clk),
         .rst_n    (read_rst_n),
         .data_in  (write_gray_q[bit_index]),
@@ -124,7 +129,8 @@ module ssp_ingress (
     end
   endgenerate
 
-  assign head_valid = read_gray_q != write_gray_sync;
+  // Nothing is read in the cycle in which the read-side reset takes effect
+  assign head_valid = read_rst_n & (read_gray_q != write_gray_sync);
   assign head_word = fifo_word[read_ptr_q[2:0]];
   assign head_marker = head_word[40];
   assign head_gap = head_word[41];
@@ -184,7 +190,7 @@ module ssp_ingress (
         word_count_q <= head_marker ? 8'd1 : word_count_q + 8'd1;
       end
 
-      // The state sweep always follows a read-side reset, which sets resync
+      // A read-side reset sets resync
       if (drop_word && head_gap) begin
         resync_q <= 1'b1;
       end else if (frame_start) begin

@@ -2,7 +2,6 @@
 module ssp_regs (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         link_rst_n,
   input  logic         scan_en,
 
   input  logic         write_request_toggle,
@@ -126,21 +125,39 @@ module ssp_regs (
   logic [31:0] read_value;
 
   // REQUEST EDGES
-  // Each done level is the edge detection register of its request toggle. The access is made in
-  // the cycle in which the toggle rises, and the done level follows the toggle back down when the
-  // AXI side acknowledges it.
-  always_ff @(posedge clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  // The AXI reset clears the request toggles at once, so they are taken through synchronisers.
+  // Each done level is the edge detection register of its synchronised toggle. The access is made
+  // in the cycle in which the toggle rises, and the done level follows the toggle back down when
+  // the AXI side acknowledges it.
+  logic write_request_sync;
+  logic read_request_sync;
+
+  ssp_sync u_write_request_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (write_request_toggle),
+    .data_out (write_request_sync)
+  );
+
+  ssp_sync u_read_request_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (read_request_toggle),
+    .data_out (read_request_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_done_level <= 1'b0;
       read_done_level <= 1'b0;
     end else begin
-      write_done_level <= write_request_toggle;
-      read_done_level <= read_request_toggle;
+      write_done_level <= write_request_sync;
+      read_done_level <= read_request_sync;
     end
   end
 
-  assign write_enable = write_request_toggle & ~write_done_level;
-  assign read_enable = read_request_toggle & ~read_done_level;
+  assign write_enable = write_request_sync & ~write_done_level;
+  assign read_enable = read_request_sync & ~read_done_level;
 
   assign byte_mask = {{8{write_strobe[3]}}, {8{write_strobe[2]}}, {8{write_strobe[1]}}, {8{write_strobe[0]}}};
 

@@ -1,22 +1,26 @@
-// Reset synchroniser with asynchronous assertion and test-mode bypass.
+// Reset synchroniser with test-mode bypass.
 module ssp_reset_sync (
   input  logic clk,
-  input  logic rst_in_n,
+  input  logic rst_async_n,
+  input  logic rst_sync_n,
   input  logic test_mode,
   output logic rst_out_n
 );
 
   logic [1:0] stage_q;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
+  // A reset on rst_async_n asserts at once and is meant for one that clears the whole receiving
+  // domain. One on rst_sync_n asserts at a clock edge, so that a domain that keeps running never
+  // sees the cleared registers change between its edges.
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
       stage_q <= 2'b00;
     end else begin
-      stage_q <= {stage_q[0], 1'b1};
+      stage_q <= {stage_q[0], rst_sync_n};
     end
   end
 
   // Scan shift drives the reset pins directly
-  assign rst_out_n = test_mode ? rst_in_n : stage_q[1];
+  assign rst_out_n = test_mode ? rst_async_n & rst_sync_n : stage_q[1];
 
 endmodule

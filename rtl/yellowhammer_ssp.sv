@@ -45,52 +45,49 @@ module yellowhammer_ssp #(
 
   // RESET COPIES
   logic core_rst_n;
-  logic core_link_rst_n;
   logic axi_proto_rst_n;
   logic axi_link_rst_n;
   logic afe_write_rst_n;
   logic ingress_read_rst_n;
 
   ssp_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_n)
-  );
-
-  ssp_reset_sync u_core_link_reset (
-    .clk       (clk),
-    .rst_in_n  (rst_n & axi_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_link_rst_n)
+    .clk         (clk),
+    .rst_async_n (1'b1),
+    .rst_sync_n  (rst_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (core_rst_n)
   );
 
   ssp_reset_sync u_axi_reset (
-    .clk       (axi_clk),
-    .rst_in_n  (axi_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (axi_proto_rst_n)
+    .clk         (axi_clk),
+    .rst_async_n (axi_rst_n),
+    .rst_sync_n  (1'b1),
+    .test_mode   (test_mode),
+    .rst_out_n   (axi_proto_rst_n)
   );
 
   ssp_reset_sync u_axi_link_reset (
-    .clk       (axi_clk),
-    .rst_in_n  (axi_rst_n & rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (axi_link_rst_n)
+    .clk         (axi_clk),
+    .rst_async_n (axi_rst_n),
+    .rst_sync_n  (rst_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (axi_link_rst_n)
   );
 
   ssp_reset_sync u_afe_reset (
-    .clk       (afe_clk),
-    .rst_in_n  (afe_rst_n & rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (afe_write_rst_n)
+    .clk         (afe_clk),
+    .rst_async_n (afe_rst_n & rst_n),
+    .rst_sync_n  (1'b1),
+    .test_mode   (test_mode),
+    .rst_out_n   (afe_write_rst_n)
   );
 
   ssp_reset_sync u_ingress_read_reset (
-    .clk       (clk),
-    .rst_in_n  (afe_rst_n & rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (ingress_read_rst_n)
+    .clk         (clk),
+    .rst_async_n (1'b1),
+    .rst_sync_n  (afe_rst_n & rst_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (ingress_read_rst_n)
   );
 
   // CONFIGURATION
@@ -495,7 +492,6 @@ module yellowhammer_ssp #(
   ssp_regs u_regs (
     .clk                  (clk),
     .rst_n                (core_rst_n),
-    .link_rst_n           (core_link_rst_n),
     .scan_en              (scan_en),
     .write_request_toggle (write_request_toggle),
     .write_address        (write_address),

@@ -98,8 +98,14 @@ says = "FOURSTATE FAIL"
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress.read_gray_q", "u_ingress.write_gray_q", "u_ingress.write_ptr_q[3]"]
-reason = "Gray-coded FIFO pointers between afe_clk and clk, two stages each; synthesis shares the top Gray bit with the binary write pointer"
+from = ["u_ingress.read_gray_q"]
+reason = "Gray-coded FIFO read pointer into afe_clk, two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.write_gray_q", "u_ingress.write_ptr_q[3]"]
+stages = 3
+reason = "Gray-coded FIFO write pointer into clk, three stages so that a reset's cleared pointer arrives after the read side's own reset; synthesis shares the top Gray bit with the binary write pointer"
 
 [[crossing]]
 scheme = "qualified"
@@ -109,17 +115,17 @@ reason = "FIFO words, read by clk only at entries that the synchronised write po
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_afe_reset.stage_q", "u_axi_link_reset.stage_q", "u_core_link_reset.stage_q", "u_core_reset.stage_q", "u_ingress_read_reset.stage_q"]
-reason = "core reset, asserted asynchronously and released by a synchroniser in each domain it clears"
+to = ["u_afe_reset.stage_q", "u_axi_link_reset.stage_q", "u_core_reset.stage_q", "u_ingress_read_reset.stage_q"]
+reason = "core reset, sampled by the synchronisers of clk and axi_clk and asserted at once only in afe_clk, which it clears whole"
 
 [[crossing]]
 scheme = "reset"
 from = ["axi_rst_n"]
-to = ["u_axi_link_reset.stage_q", "u_axi_reset.stage_q", "u_core_link_reset.stage_q"]
-reason = "AXI reset, released in axi_clk and, for the handshake, in clk"
+to = ["u_axi_link_reset.stage_q", "u_axi_reset.stage_q"]
+reason = "AXI reset, asserted at once and released in axi_clk; clk follows the cleared request toggles through their synchronisers"
 
 [[crossing]]
 scheme = "reset"
 from = ["afe_rst_n"]
 to = ["u_afe_reset.stage_q", "u_ingress_read_reset.stage_q"]
-reason = "AFE reset, released in afe_clk and, for the FIFO read side, in clk"
+reason = "AFE reset, asserted at once in afe_clk and sampled by the FIFO read side's synchroniser in clk"
