@@ -125,7 +125,7 @@ Ports
      -
      - scan chain outputs
 
-All outputs are driven from registers. ``detect_valid`` is low, ``event_valid`` is low, and every AXI valid and ready output is low while the reset of its domain is asserted.
+All outputs are driven from registers. ``detect_valid`` and ``event_valid`` are low while ``rst_n`` is in effect, ``awready``, ``wready`` and ``arready`` while ``rst_n`` or ``axi_rst_n`` is, and ``bvalid`` and ``rvalid`` while ``axi_rst_n`` is. ``axi_rst_n`` takes effect at once. ``rst_n`` takes effect just after the second or third rising edge of each clock after it falls, so these outputs are low from the fourth (see the specification's Resets section).
 
 AFE ingress
 -----------
@@ -175,14 +175,14 @@ A beat moves on a rising clk edge where ``event_valid`` and ``event_ready`` are 
 AXI4-Lite
 ---------
 
-The slave accepts one write and one read at a time, and a read and a write can be in progress together. Address and data of a write may arrive in either order or together. The low two address bits are ignored. ``s_axi_wstrb`` applies per byte to configuration and staging registers. A write to a counter clears it whatever the strobes. Writes to read-only registers and accesses to unlisted addresses are ignored and answered OKAY (reads return 0). Responses are OKAY except as the reset section says.
+The slave accepts one write and one read at a time, and a read and a write can be in progress together. Address and data of a write may arrive in either order or together. The low two address bits are ignored. ``s_axi_wstrb`` applies per byte to configuration and staging registers. A write to a counter clears it whatever the strobes. A write to TMPL_CMD runs the command whatever the strobes. Writes to read-only registers and accesses to unlisted addresses are ignored and answered OKAY (reads return 0). Responses are OKAY except as the reset section says.
 
 A register write takes effect in the clk domain before its write response is given. A read returns a value sampled in the clk domain after the read address was accepted.
 
 Register map
 ------------
 
-Reset values apply after ``rst_n``. ``axi_rst_n`` alone leaves every register as it is.
+Reset values apply after ``rst_n``. ``axi_rst_n`` alone leaves every register as it is. Bits outside the listed fields read as 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +206,7 @@ Reset values apply after ``rst_n``. ``axi_rst_n`` alone leaves every register as
      - STATUS
      - R
      - 
-     - [0] state sweep running; [1] template command busy
+     - [0] state sweep running, reads 1 from the first read accepted after ``rst_n`` rises until the sweep ends; [1] template command busy
    * - 0x010
      - HP_SHIFT
      - RW
@@ -291,7 +291,7 @@ Reset values apply after ``rst_n``. ``axi_rst_n`` alone leaves every register as
      - ABORT_COUNT
      - R, write clears
      - 0
-     - [15:0] open windows discarded after a gap
+     - [15:0] open windows discarded without a match (see the specification's Capture)
    * - 0x060
      - WORD_DROP_COUNT
      - R, write clears
@@ -306,7 +306,7 @@ Reset values apply after ``rst_n``. ``axi_rst_n`` alone leaves every register as
      - TMPL_CMD
      - W
      -
-     - [8:0] channel; [12] template; [16] operation (0 readback, 1 load); [20] valid bit written by a load
+     - [8:0] channel; [12] template; [16] operation (0 readback, 1 load); [20] valid bit written by a load; reads 0
    * - 0x084
      - TMPL_STATUS
      - R
@@ -328,12 +328,14 @@ Reset values apply after ``rst_n``. ``axi_rst_n`` alone leaves every register as
      - 0
      - template bits [95:64]
 
+Counters wrap at their width.
+
 FRAME_COUNT is also the frame count that events carry. Clearing it restarts the frame numbering of events.
 
 Template access
 ---------------
 
-To load a template, software writes TMPL_DATA0 to TMPL_DATA2, then TMPL_CMD with operation 1. The sequencer writes the 96 bits into template ``t`` of the channel, sets template ``t``'s valid bit to the command's valid bit, and makes the other template the older one. To read a template back, software writes TMPL_CMD with operation 0 and, once busy is clear, reads TMPL_DATA0 to TMPL_DATA2 and TMPL_STATUS. A load also returns the status as it was before the load in TMPL_STATUS [2:0].
+To load a template, software writes TMPL_DATA0 to TMPL_DATA2, then TMPL_CMD with operation 1. The sequencer writes the 96 bits into template ``t`` of the channel, sets template ``t``'s valid bit to the command's valid bit, and makes the other template the older one. To read a template back, software writes TMPL_CMD with operation 0 and, once busy is clear, reads TMPL_DATA0 to TMPL_DATA2 and TMPL_STATUS. A load also returns the status as it was before the load in TMPL_STATUS [2:0]. A load leaves TMPL_DATA0 to TMPL_DATA2 as they are.
 
 While busy is set (from the TMPL_CMD write until the command is done), a write to TMPL_CMD or TMPL_DATA0 to TMPL_DATA2 is ignored. A command normally finishes within 20 clk cycles, at most one frame (2,500 cycles) when the lane keeps the ports busy, and after the state sweep when given during it.
 
@@ -352,7 +354,7 @@ Requests that meet
    * - template command during the reset sweep
      - Waits until the sweep ends, then reads the cleared status.
    * - configuration write while samples flow
-     - Takes effect from some sample between the write's acceptance and its response. Which sample is free.
+     - Takes effect from some sample between the write's acceptance and its response. Which sample is free. Each pipeline stage reads the register in its own cycle, so samples already in the pipeline when the write is accepted can take the new value.
    * - counter clear in the same cycle as an increment
      - The clear wins and that increment is lost.
    * - AXI read and write in progress together
@@ -363,10 +365,12 @@ Requests that meet
      - The strobe is sent, nothing is captured, MISSED_CAPTURE_COUNT rises.
    * - second detection on a channel whose window is open
      - The strobe is sent, nothing is opened.
+   * - short frame that skips a channel whose window is open
+     - The window is discarded without a match when the first sample of the next frame reaches the capture stage, and ABORT_COUNT rises by one for it. Windows of the channels that the frame delivered go on. A later detection on the skipped channel opens a new window.
    * - rst_n during an AXI transfer
-     - ``awready``, ``wready`` and ``arready`` stay low while the core is in reset. A transfer already accepted ends with SLVERR, and reads return 0.
+     - ``awready``, ``wready`` and ``arready`` are low from the fourth axi_clk rising edge after ``rst_n`` falls until after the release. A transfer accepted after ``rst_n`` falls, and one that the clk domain had not made when its reset took effect, ends with SLVERR and has no effect, and reads return 0. A write of which the address or the data was accepted before the core reset ends with SLVERR and has no effect, even when its other part comes after the release.
    * - axi_rst_n during an AXI transfer
-     - The transfer is lost with no response. A write that reached the clk domain stays written.
+     - The transfer is lost with no response. A write or command that the clk domain had made stays, the others are dropped, and none is made twice.
    * - afe_rst_n or FIFO overflow during a frame
      - Words are discarded until the next marker, and every open window is discarded when the first sample after it reaches the capture stage.
 

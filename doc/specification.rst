@@ -19,7 +19,7 @@ Data flow
                                                    |  template macros x6
    s_axi_* --> AXI slave (axi_clk) --> registers, counters, template sequencer (clk)
 
-Numbers are two's complement where signed. ``>>>`` is an arithmetic shift right, which rounds toward minus infinity. ``sat(v, n)`` clamps ``v`` to the signed ``n``-bit range.
+Numbers are two's complement where signed. ``>>>`` is an arithmetic shift right, which rounds toward minus infinity. ``round(v, n)`` is ``(v + 2 ** (n - 1)) >>> n``, or ``v`` when ``n`` is 0, which rounds ``v / 2 ** n`` to nearest with ties upward. ``sat(v, n)`` clamps ``v`` to the signed ``n``-bit range.
 
 Ingress
 -------
@@ -32,7 +32,7 @@ Each AFE word carries four 10-bit unsigned samples and a frame marker. Bits [9:0
 - The read side (clk) reads one sample per cycle out of the head entry, lowest channel first, and frees the entry after its fourth sample. The sample leaves the FIFO in the cycle in which the lane accepts it (cycle 0).
 - A marker word sets the channel counter to 0 and increments the 24-bit frame counter. Every other word continues from the channel after the last one.
 - A word that would carry channels above 511 (a long frame) is discarded whole, and so is every word after it until the next marker.
-- A marker that arrives early (a short frame) starts the next frame. Channels not reached in the short frame are skipped for that frame.
+- A marker that arrives early (a short frame) starts the next frame. Channels not reached in the short frame are skipped for that frame. A capture window that is open on a skipped channel is discarded when the next frame starts (see `Capture`_), so no window joins samples across a skipped one.
 
 The read side is in one of two states. In the run state it delivers samples. In the resync state it discards words until a marker word, which it delivers. The read side enters resync after any reset of the read side, while the lane clears its state memories (it then reads and discards every word), and on a word with the gap bit. A gap word that is itself a marker is delivered. Every discarded word is counted (WORD_DROP_COUNT) and every gap word (OVERFLOW_COUNT).
 
@@ -86,16 +86,17 @@ For a sample ``x`` of a channel with state ``base``, ``lowpass`` (``y``), ``nois
 
    diff      = (x << 6) - base                          17 bits signed
    highpass  = sat(diff, 16)
-   base'     = base + (diff >>> HP_SHIFT)
+   base'     = base + round(diff, HP_SHIFT)
    delta     = sat(highpass - y, 16)
-   y'        = y + ((delta * LP_COEF) >>> 12)           LP_COEF unsigned 12 bits
+   y'        = y + round(delta * LP_COEF, 12)           LP_COEF unsigned 12 bits
    magnitude = |y'|                                     16 bits unsigned
    window    = sat(y' >>> WIN_SHIFT, 6)                 sample kept for sorting
    threshold = (noise * THR_MULT) >> 4                  THR_MULT unsigned, 4.4 fixed point
-   noise'    = noise + ((magnitude - noise + round) >>> NOISE_SHIFT)
-   round     = 2 ** (NOISE_SHIFT - 1), or 0 when NOISE_SHIFT is 0
+   noise'    = noise + round(magnitude - noise, NOISE_SHIFT)
 
-The noise step rounds to nearest, because a step that rounds toward minus infinity falls on every sample below the estimate but rises only on samples at least ``2 ** NOISE_SHIFT`` above it, and the estimate then drifts low at the larger shifts. All three updates are convex steps, so ``base'``, ``y'`` and ``noise'`` never leave their ranges. The threshold uses the noise read from memory, not ``noise'``, so the product starts as soon as the state arrives.
+The three steps round to nearest. A step that rounded toward minus infinity would fall on every input below the state but rise only on inputs at least ``2 ** shift`` above it, so the baseline, the low-pass output and the noise estimate would settle low. Rounded to nearest, a steady input leaves each state within half a step of it, and the high-pass output of a steady level settles within ``2 ** (HP_SHIFT - 1)`` of zero.
+
+Each step lies between 0 and the difference that it scales, because the scale is at most 1 and rounding to nearest cannot pass a whole number. So ``base'`` lies between ``base`` and ``x << 6``, ``y'`` between ``y`` and ``highpass``, and ``noise'`` between ``noise`` and ``magnitude``, and none of them leaves its range. The threshold uses the noise read from memory, not ``noise'``, so the product starts as soon as the state arrives.
 
 Detection and refractory count:
 
@@ -110,14 +111,16 @@ A detection drives ``detect_valid`` high for one cycle with ``detect_channel`` (
 Capture
 -------
 
-Eight windows hold the spikes being captured. A window has 20 samples of the 6-bit ``window`` value, indexed 0 to 19, its channel, a fill count and its peak index. The detecting sample is index 0, and the window takes the next 19 samples of its channel.
+Eight windows hold the spikes being captured. A window has 20 samples of the 6-bit ``window`` value, indexed 0 to 19, its channel, a fill count, its peak index and a seen bit. The detecting sample is index 0, and the window takes the next 19 samples of its channel. The seen bit records that the window's channel has delivered a sample in the current frame.
 
 For each sample, in pipeline order:
 
-1. If the sample carries the abort mark, every window is freed first. The number of windows freed is added to ABORT_COUNT.
-2. If the channel's state says ``open`` but the named slot is free or belongs to another channel, the status is stale (its window was freed by an abort) and the channel is taken as not open.
-3. If the channel is open, the sample is appended at the window's fill count. The sample that fills index 19 closes the window: the slot is freed, ``open`` is cleared, and the window goes to the matcher.
-4. If the sample is detected and the channel is not open (after steps 2 and 3), the lowest free slot is taken: index 0 holds the sample, ``open`` is set and ``slot`` names the slot. With no free slot the detection still drives the strobe, nothing is captured and MISSED_CAPTURE_COUNT rises.
+1. If the sample is the first of a frame (channel 0), windows are freed first. With the abort mark every window is freed. Otherwise every window whose seen bit is clear is freed, because the frame that has just ended skipped its channel. The number of windows freed is added to ABORT_COUNT, and a freed window is not matched. The seen bits of the windows that stay are cleared.
+2. If the channel's state says ``open`` but the named slot is free or belongs to another channel, the status is stale (its window was freed in step 1) and the channel is taken as not open.
+3. If the channel is open, the sample is appended at the window's fill count and sets the seen bit. The sample that fills index 19 closes the window: the slot is freed, ``open`` is cleared, and the window goes to the matcher.
+4. If the sample is detected and the channel is not open (after steps 2 and 3), the lowest free slot is taken: index 0 holds the sample, the seen bit is set, ``open`` is set and ``slot`` names the slot. With no free slot the detection still drives the strobe, nothing is captured and MISSED_CAPTURE_COUNT rises.
+
+A window opened by the last sample of a frame has therefore seen its channel in that frame and stays at the next frame start, and it is freed at the start after that if the new frame skips its channel. Channel 0 is delivered in every frame, so its window is freed only by an abort.
 
 A detection while the channel's window is open drives the strobe and opens nothing. A window therefore never closes on the sample that opened it, and a channel has at most one window.
 
@@ -152,7 +155,7 @@ Decision. Only templates whose valid bit is set take part. The nearer template `
      - valid0 := 1, older := 0
      - template 0, new, distance 1,023
    * - ``d_n <= LIMIT``
-     - ``T_n[j] += (s_{o_n}[j] - T_n[j]) >>> AVG_SHIFT``
+     - ``T_n[j] += round(s_{o_n}[j] - T_n[j], AVG_SHIFT)``
      - none
      - template ``n``, distance ``d_n``
    * - ``d_n > LIMIT``, one template invalid (``e``)
@@ -164,12 +167,12 @@ Decision. Only templates whose valid bit is set take part. The nearer template `
      - older := ``1 - r``
      - template ``r``, new, distance ``d_n``
 
-A new template takes the centre segment ``s_0``. The running average is a convex step, so template samples stay in range. The matcher classifies one spike per cycle and never stalls. If the event FIFO is full, the event is dropped and counted (EVENT_DROP_COUNT), and the template update still happens.
+A new template takes the centre segment ``s_0``. The running average step lies between 0 and ``s - T`` as the lane's steps do, so a template sample stays between its old value and the segment's and never leaves the 6-bit range. The matcher classifies one spike per cycle and never stalls. If the event FIFO is full, the event is dropped and counted (EVENT_DROP_COUNT), and the template update still happens.
 
 Events
 ------
 
-Each sorted spike becomes one event of two 32-bit beats, in the order the windows closed. The frame count is that of the sample that closed the window. The event FIFO holds 8 events. The output registers at the ``event_*`` pins load when ``event_ready`` is high or ``event_valid`` is low, so a beat is never repeated or skipped. The beat format is in *yellowhammer-ssp interface*.
+Each sorted spike becomes one event of two 32-bit beats, in the order the windows closed. The frame count is that of the sample that closed the window. The event FIFO holds 8 events. An event leaves the FIFO when its frame beat is loaded into the output registers. The output registers at the ``event_*`` pins load when ``event_ready`` is high or ``event_valid`` is low, so a beat is never repeated or skipped. The beat format is in *yellowhammer-ssp interface*.
 
 Lane and matcher pipeline
 -------------------------
@@ -199,7 +202,7 @@ Cycle 0 is the cycle in which the lane accepts a sample from the ingress FIFO. I
      -
    * - 5
      - ``y'``, ``magnitude``, ``window``
-     - abort, stale check, append; template read address when the sample closes a window
+     - abort or discard at a frame start, stale check, append; template read address when the sample closes a window
    * - 6
      - compare, refractory, ``noise'``; detect register loads
      - allocation on detection; template macros read, registered; window handed to the matcher
@@ -287,7 +290,7 @@ Clocks
      - 250 ns
      - asynchronous to both
 
-axi_clk rises with every other clk edge. Paths between clk and axi_clk are timed as synchronous, with the pin-to-pin skew that the chip must hold (0.5 ns either way, see *yellowhammer-ssp integration notes*) added as clock uncertainty between the two clocks. Between the two, every request is a toggle (axi_clk to clk, taken once by edge detection) and every response a level held until acknowledged (clk to axi_clk). A one-cycle pulse would be lost or seen twice across that ratio.
+axi_clk rises with every other clk edge. Paths between clk and axi_clk are timed as synchronous, with the pin-to-pin skew that the chip must hold (0.5 ns either way, see *yellowhammer-ssp integration notes*) added as clock uncertainty between the two clocks. Between the two, every request is a toggle (axi_clk to clk, through a two-flop synchroniser and taken once by edge detection) and every response a level held until acknowledged (clk to axi_clk). A one-cycle pulse would be lost or seen twice across that ratio.
 
 afe_clk crosses into clk only at the ingress FIFO: Gray pointers through two-flop synchronisers, and FIFO words read only after their pointer has crossed.
 
@@ -296,7 +299,7 @@ Clock gating uses ``ssp_clock_gate``, a wrapper around ``sky130_fd_sc_hd__sdlclk
 Resets
 ------
 
-There is one active-low reset per domain: ``rst_n``, ``axi_rst_n`` and ``afe_rst_n``. Every reset is applied through ``ssp_reset_sync``: assertion is asynchronous and release is synchronised to the receiving clock. A reset reaches another domain only through such a synchronised copy. The copies in use are:
+There is one active-low reset per domain: ``rst_n``, ``axi_rst_n`` and ``afe_rst_n``. Each reaches the logic through a copy made by ``ssp_reset_sync`` for one clock, and a copy is released two edges of its clock after its resets are all high. A copy asserts at once only where it clears the whole receiving domain and that domain's registers reach running clocks only through synchronisers. Every other copy samples its reset like data and asserts just after the second or third rising edge of its clock after the reset falls, so that no register of a running clock sees a cleared register change between its edges. The copies in use are:
 
 .. list-table::
    :header-rows: 1
@@ -304,39 +307,41 @@ There is one active-low reset per domain: ``rst_n``, ``axi_rst_n`` and ``afe_rst
    * - copy
      - clock
      - asserted by
+     - assertion
      - clears
    * - core
      - clk
      - rst_n
-     - lane, capture, matcher, events, registers, counters, frame counter
-   * - core link
-     - clk
-     - rst_n or axi_rst_n
-     - clk side of the AXI request and response handshake
+     - at a clk edge
+     - lane, capture, matcher, events, registers, counters, frame counter, request synchronisers and done levels
    * - axi
      - axi_clk
      - axi_rst_n
+     - at once
      - AXI protocol logic
    * - axi link
      - axi_clk
-     - axi_rst_n or rst_n
-     - axi_clk side of the handshake
+     - axi_rst_n, or rst_n
+     - at once for axi_rst_n, at an axi_clk edge for rst_n
+     - request toggles, ready outputs
    * - afe
      - afe_clk
      - afe_rst_n or rst_n
+     - at once
      - AFE input register, FIFO write side
    * - ingress read
      - clk
      - afe_rst_n or rst_n
+     - at a clk edge
      - FIFO read side, resync state
 
-Because assertion is asynchronous in every copy, both ends of a crossing clear in the same instant. A pointer or toggle cleared by a reset therefore never reaches a receiver that is still running with its old value.
+Two crossings need more than the copies. The request toggles, which the AXI reset clears at once, enter clk through two-flop synchronisers, and each done level follows its synchronised toggle. The FIFO write pointer clears at once while the read side clears up to three clk edges later, so the write pointer crosses through three stages and the read side reads nothing while its copy is asserted.
 
-A reset of one domain alone:
+A reset of one domain alone, with the edges counted from the first rising edge after the reset falls:
 
-- ``afe_rst_n`` clears the AFE input register and both sides of the FIFO. The read side then resyncs on the next marker, and the first sample after it aborts every open window. Configuration, counters, the frame counter and the templates are kept.
-- ``axi_rst_n`` clears the AXI protocol logic and both sides of the handshake. Configuration and counters live in the clk domain and are kept. A transfer in flight is lost: a write that the clk side had already taken stays written, and one that it had not is dropped. No response is given for either.
-- ``rst_n`` clears the whole clk domain, configuration included, both sides of the FIFO and both sides of the handshake. While the core is in reset the AXI slave holds ``awready``, ``wready`` and ``arready`` low, and ends every transfer that it has already accepted with SLVERR (read data 0). After release the lane clears both state macros, one row per cycle (512 cycles). During that sweep the read side reads and discards words, so the FIFO never fills, and it then resyncs on a marker. Templates are not cleared; their valid bits are.
+- ``rst_n`` clears the whole clk domain, configuration included, both sides of the FIFO and both sides of the handshake. The clk domain enters reset just after its second or third clk edge, so ``detect_valid`` and ``event_valid`` are low from the fourth clk edge. ``awready``, ``wready`` and ``arready`` fall just after the second or third axi_clk edge and are low from the fourth. A transfer that the clk domain had not made when its copy asserted, and every transfer accepted after ``rst_n`` falls, ends with SLVERR (read data 0) and has no effect. The AFE input register and the FIFO write side clear at once. After release the lane clears both state macros, one row per cycle (512 cycles). During that sweep the read side reads and discards words, so the FIFO never fills, and it then resyncs on a marker. Templates are not cleared; their valid bits are.
+- ``axi_rst_n`` clears the AXI protocol logic, the ready outputs and the request toggles at once, so every AXI output is low while it is asserted. Configuration and counters live in the clk domain and are kept. A transfer in flight is lost with no response. A write or command that the clk domain had made stays, one whose toggle had not reached it is dropped, and none is made twice.
+- ``afe_rst_n`` clears the AFE input register and the FIFO write side at once, and the FIFO read side just after the second or third clk edge. No sample is delivered from that edge on. The read side then resyncs on the next marker, and the first sample after it aborts every open window. Configuration, counters, the frame counter and the templates are kept.
 
 Minimum reset lengths, which cover every clock that a reset reaches:
 
@@ -351,7 +356,7 @@ Minimum reset lengths, which cover every clock that a reset reaches:
      - reaches all three domains
    * - axi_rst_n
      - 51.2 ns (2 axi_clk cycles)
-     - reaches axi_clk and clk
+     - reaches axi_clk, and clk only through the request synchronisers
    * - afe_rst_n
      - 500 ns (2 afe_clk cycles)
      - reaches afe_clk and clk

@@ -109,6 +109,11 @@ class CaseBuilder:
                 if value < 0:
                     return self.solve(channel, -magnitude - 31, -magnitude, -magnitude)
                 return self.solve(channel, magnitude, magnitude + 31, magnitude)
+            if kind == "follow":
+                # Percentage of the channel's last window sample, rounded toward zero
+                state = self.model.state[channel]
+                last = max(-32, min(31, state.lowpass >> self.model.config["win_shift"]))
+                return self.window_target(channel, int(last * value / 100))
             return value
         if channel in self.quiet and self.model.config["hp_shift"] != 0:
             value = self.random.randint(-self.quiet[channel], self.quiet[channel])
@@ -399,13 +404,15 @@ def run_plans(builder, plans, shapes, words):
 
 
 def peak_on_detection(builder, channel, words):
-    # Magnitudes 20, 52, 48, 30, 12 against a threshold of 50
+    # Magnitudes 20 and 52 against a threshold of 50, then falling window samples.
+    # The threshold rises after the detection, so the later samples follow the
+    # window rather than the threshold.
     program = builder.programs.setdefault(channel, deque())
     program.append(("relative", -20, "quiet"))
     program.append(("relative", -52, "capture"))
-    program.append(("relative", -48, None))
-    program.append(("relative", -30, None))
-    program.append(("relative", -12, None))
+    program.append(("follow", 90, None))
+    program.append(("follow", 60, None))
+    program.append(("follow", 40, None))
     program.extend(("window", value, None) for value in (-2, 0, 1, 2, 1, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0))
     builder.frames(28, words)
 
@@ -500,6 +507,20 @@ def frames():
         builder.frame(128)
     builder.frame(96)
     builder.frame(128)
+
+    # A short frame skips channel 300 with its window open, channel 2's goes on
+    builder.wait_ready([2, 300], strong[0], 128)
+    builder.spike(2, strong)
+    builder.spike(300, strong)
+    builder.frames(5, 128)
+    builder.frame(64)
+    builder.frames(20, 128)
+    assert builder.model.counters["abort_count"] == 1
+
+    # Channel 300 captures again past its stale status
+    builder.wait_ready([300], strong[0], 128)
+    builder.spike(300, strong)
+    builder.frames(22, 128)
 
     builder.listed = [1, 2, 300]
     return builder

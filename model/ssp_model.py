@@ -64,6 +64,11 @@ def sat(value, bits):
     return max(low, min(high, value))
 
 
+def round_shift(value, shift):
+    # value / 2 ** shift rounded to nearest, ties up
+    return (value + ((1 << shift) >> 1)) >> shift
+
+
 def to_signed(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
@@ -115,14 +120,13 @@ class LaneResult:
 def lane_step(config, base, lowpass, noise, refractory, x):
     diff = (x << 6) - base
     highpass = sat(diff, 16)
-    base_next = base + (diff >> config["hp_shift"])
+    base_next = base + round_shift(diff, config["hp_shift"])
     delta = sat(highpass - lowpass, 16)
-    lowpass_next = lowpass + ((delta * config["lp_coef"]) >> 12)
+    lowpass_next = lowpass + round_shift(delta * config["lp_coef"], 12)
     magnitude = abs(lowpass_next)
     window = sat(lowpass_next >> config["win_shift"], 6)
     threshold = (noise * config["thr_mult"]) >> 4
-    noise_round = (1 << config["noise_shift"]) >> 1
-    noise_next = noise + ((magnitude - noise + noise_round) >> config["noise_shift"])
+    noise_next = noise + round_shift(magnitude - noise, config["noise_shift"])
 
     # Detection and refractory count
     detected = False
@@ -222,7 +226,7 @@ def match_window(config, offsets, samples, templates, valid, older):
             decision = "update"
             segment = segments[offset]
             shift = config["avg_shift"]
-            templates[near] = [t + ((s - t) >> shift) for s, t in zip(segment, templates[near])]
+            templates[near] = [t + round_shift(s - t, shift) for s, t in zip(segment, templates[near])]
             template = near
             new = False
         elif len(nearest) == 1:
@@ -249,6 +253,7 @@ class Window:
     def __init__(self, channel, first_sample):
         self.channel = channel
         self.samples = [first_sample]
+        self.seen = True
 
 
 @dataclass
@@ -372,11 +377,16 @@ class SspModel:
             self.detects.append(channel)
             self._count("detect_count")
 
-        # Abort
-        if abort:
-            freed = sum(window is not None for window in self.windows)
-            self.windows = [None] * SLOTS
-            self._count("abort_count", freed)
+        # Abort and frame-start discard
+        if channel == 0:
+            discarded = [slot for slot, window in enumerate(self.windows)
+                         if window is not None and (abort or not window.seen)]
+            for slot in discarded:
+                self.windows[slot] = None
+            self._count("abort_count", len(discarded))
+            for window in self.windows:
+                if window is not None:
+                    window.seen = False
 
         # Stale check
         window = self.windows[state.slot]
@@ -385,6 +395,7 @@ class SspModel:
         # Append and close
         if is_open:
             window.samples.append(lane.window)
+            window.seen = True
             record.appended = True
             record.slot = state.slot
             if len(window.samples) == WINDOW_LENGTH:
@@ -504,22 +515,34 @@ def selftest():
     config = {name: reset for name, _, reset in CONFIG_FIELDS.values()}
     config["enable"] = 1
 
+    # Rounding to nearest, ties up
+    assert [round_shift(value, 2) for value in (-6, -5, -3, -2, 1, 2)] == [-1, -1, -1, 0, 0, 1]
+    assert round_shift(-7, 0) == -7
+
     # One sample from reset state
-    # diff = 600*64 - 0 = 38400, highpass saturates to 32767, base' = 38400 >> 6 = 600,
-    # delta = 32767, y' = 32767*2048 >> 12 = 16383, window = 16383 >> 6 = 255 -> 31,
-    # threshold 0, noise' = (16383 + 128) >> 8 = 64
+    # diff = 600*64 - 0 = 38400, highpass saturates to 32767, base' = (38400 + 32) >> 6 = 600,
+    # delta = 32767, y' = (32767*2048 + 2048) >> 12 = 16384, window = 16384 >> 6 = 256 -> 31,
+    # threshold 0, noise' = (16384 + 128) >> 8 = 64
     lane = lane_step(config, 0, 0, 0, 0, 600)
-    assert (lane.highpass, lane.base, lane.lowpass) == (32767, 600, 16383)
-    assert (lane.magnitude, lane.window, lane.threshold, lane.noise) == (16383, 31, 0, 64)
+    assert (lane.highpass, lane.base, lane.lowpass) == (32767, 600, 16384)
+    assert (lane.magnitude, lane.window, lane.threshold, lane.noise) == (16384, 31, 0, 64)
     assert lane.detected and lane.refractory == 10
 
-    # Rounding toward minus infinity
-    # diff = 100*64 - 6500 = -100, base' = 6500 + (-100 >> 6) = 6498,
-    # delta = -100 - 40 = -140, y' = 40 + (-140*2048 >> 12) = -30, window = -30 >> 6 = -1,
+    # Negative steps
+    # diff = 100*64 - 6500 = -100, base' = 6500 + ((-100 + 32) >> 6) = 6498,
+    # delta = -100 - 40 = -140, y' = 40 + ((-140*2048 + 2048) >> 12) = -30, window = -30 >> 6 = -1,
     # threshold = 200*64 >> 4 = 800, noise' = 200 + ((30 - 200 + 128) >> 8) = 199
     lane = lane_step(config, 6500, 40, 200, 0, 100)
     assert (lane.base, lane.lowpass, lane.window) == (6498, -30, -1)
     assert (lane.threshold, lane.noise, lane.detected, lane.refractory) == (800, 199, False, 0)
+
+    # A steady input leaves the high-pass within half a step of zero
+    # HP_SHIFT 10 and x = 500 stop the baseline at diff 511, just below 2 ** 9
+    steady = dict(config, hp_shift=10, lp_coef=0, enable=0)
+    base = 0
+    for _ in range(20000):
+        base = lane_step(steady, base, 0, 0, 0, 500).base
+    assert (500 << 6) - base == 511
 
     # Refractory count
     lane = lane_step(config, 6500, 40, 0, 3, 1000)
@@ -563,6 +586,15 @@ def selftest():
     result = match_window(config, 3, [0] * 3 + [-31] + [0] * 16, [template, None], [True, False], 0)
     assert result[4:9] == ("fill", 1, True, 51, -1)
     assert result[10] == [True, True] and result[11] == 0
+
+    # The running average settles on the mean, here 11.5 from 14, 9, 14, 9 and so on
+    template = [10] * TEMPLATE_LENGTH
+    config["dist_limit"] = 1000
+    config["avg_shift"] = 3
+    for value in [14, 9] * 20:
+        samples = [0, 0, 0, 31] + [value] * 16
+        template = match_window(config, 3, samples, [template, None], [True, False], 0)[9][0]
+    assert template[4:16] == [11] * 12
 
     # Template bit packing
     assert template_to_bits([-1] + [0] * 15) == 0x3F

@@ -27,6 +27,7 @@ module ssp_capture (
 );
 
   logic [7:0]            busy;
+  logic [7:0]            seen;          // the slot's channel had a sample in this frame
   logic [7:0][8:0]       slot_channel;
   logic [7:0][4:0]       slot_fill;
   logic [7:0][4:0]       slot_peak_index;
@@ -35,6 +36,8 @@ module ssp_capture (
 
   // PIPELINE CYCLE 5
   logic       abort_5;
+  logic       frame_start_5;
+  logic [7:0] discard_5;
   logic       live_5;
   logic [4:0] fill_5;
   logic [4:0] fill_next_5;
@@ -44,6 +47,14 @@ module ssp_capture (
   logic [7:0] append_5;
 
   assign abort_5 = cap_valid & cap_abort;
+
+  // The first sample of every frame is channel 0
+  assign frame_start_5 = cap_valid & (cap_channel == 9'd0);
+
+  // At a frame start every window whose channel the ending frame skipped is
+  // discarded, so no window joins samples across a lost one. An abort mark
+  // comes only on a frame start and discards every window.
+  assign discard_5 = {8{frame_start_5}} & busy & ({8{cap_abort}} | ~seen);
 
   // An open status whose slot is free or names another channel is stale.
   assign live_5 = cap_valid & ~cap_abort & cap_open & busy[cap_slot] & (slot_channel[cap_slot] == cap_channel);
@@ -76,7 +87,7 @@ module ssp_capture (
   logic       allocate_6;
   logic [7:0] allocate_slot_6;
   logic [7:0] occupied_6;
-  logic [3:0] busy_count;
+  logic [3:0] discard_count;
 
   ssp_clock_gate u_stage6_gate (
     .clk       (clk),
@@ -122,12 +133,14 @@ module ssp_capture (
 
   // Samples are taken in order, so the allocation in cycle 6 comes before
   // the abort of the next sample in cycle 5 and is counted and freed by it.
+  // At a frame start the allocation belongs to the ending frame, so its
+  // window is kept and its seen bit starts clear for the new frame.
   assign occupied_6 = busy | allocate_slot_6;
 
   always_comb begin
-    busy_count = 4'd0;
+    discard_count = 4'd0;
     for (int s = 0; s < 8; s++) begin
-      busy_count = busy_count + 4'(busy[s]);
+      discard_count = discard_count + 4'(discard_5[s]);
     end
   end
 
@@ -138,6 +151,7 @@ module ssp_capture (
       open_6 <= 1'b0;
       close_6 <= 1'b0;
       busy <= '0;
+      seen <= '0;
       aborted_windows <= 4'd0;
     end else begin
       valid_6 <= cap_valid;
@@ -145,11 +159,11 @@ module ssp_capture (
       close_6 <= close_valid;
       if (abort_5) begin
         busy <= '0;
-        aborted_windows <= busy_count + 4'(allocate_6);
       end else begin
-        busy <= occupied_6 & ~(append_5 & {8{last_5}});
-        aborted_windows <= 4'd0;
+        busy <= occupied_6 & ~(append_5 & {8{last_5}}) & ~discard_5;
       end
+      seen <= append_5 | ((seen | allocate_slot_6) & ~{8{frame_start_5}});
+      aborted_windows <= discard_count + 4'(abort_5 & allocate_6);
     end
   end
 

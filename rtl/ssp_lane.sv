@@ -163,7 +163,7 @@ module ssp_lane (
   logic               abort_2;
   logic [15:0]        base_2;
   logic signed [16:0] diff_2;
-  logic signed [16:0] base_step_2;
+  logic signed [17:0] base_step_2;       // step in [17:1], rounding bit in [0]
   logic [15:0]        base_next_2;
   logic [15:0]        highpass_2;
   logic [19:0]        threshold_low_2;
@@ -177,8 +177,10 @@ module ssp_lane (
 
   assign base_2 = state_a_rdata[15:0];
   assign diff_2 = $signed({1'b0, sample_2, 6'd0}) - $signed({1'b0, base_2});
-  assign base_step_2 = diff_2 >>> hp_shift;
-  assign base_next_2 = base_2 + base_step_2[15:0];
+  // The last bit shifted out is the carry-in, so the step rounds to nearest
+  // with no second adder in series.
+  assign base_step_2 = $signed({diff_2, 1'b0}) >>> hp_shift;
+  assign base_next_2 = base_2 + base_step_2[16:1] + 16'(base_step_2[0]);
 
   always_comb begin
     if (diff_2[16] != diff_2[15]) begin
@@ -266,8 +268,9 @@ module ssp_lane (
   end
 
   // The state joins the product tree as lowpass x 4096, which equals adding
-  // it after the shift and leaves cycle 5 to the window and magnitude.
-  assign lowpass_sum_4 = delta_4 * $signed({1'b0, lp_coef}) + $signed({lowpass_4, 12'd0});
+  // it after the shift and leaves cycle 5 to the window and magnitude. The
+  // 2048 in its empty low bits rounds the shift to nearest at no cost.
+  assign lowpass_sum_4 = delta_4 * $signed({1'b0, lp_coef}) + $signed({lowpass_4, 12'h800});
 
   // PIPELINE CYCLE 5
   logic [23:0]        frame_5;

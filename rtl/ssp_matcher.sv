@@ -455,7 +455,7 @@ module ssp_matcher #(
   logic [2:0]        status_new_11;
   logic [9:0]        event_distance_11;
   logic signed [6:0] difference_11;
-  logic signed [6:0] step_11;
+  logic signed [7:0] step_11;           // step in [7:1], rounding bit in [0]
   logic [95:0]       data_11;
 
   ssp_clock_gate u_sample_gate (
@@ -495,12 +495,14 @@ module ssp_matcher #(
     event_distance_11 <= event_distance_10;
   end
 
-  // running average T + ((s - T) >>> shift)
+  // running average, step rounded to nearest
+  // The last bit shifted out is the carry-in, so the rounding puts no second
+  // adder in series.
   always_comb begin
     for (int j = 0; j < 16; j++) begin
       difference_11 = {sample_11[6*j + 5], sample_11[6*j +: 6]} - {current_11[6*j + 5], current_11[6*j +: 6]};
-      step_11 = difference_11 >>> shift_11;
-      data_11[6*j +: 6] = current_11[6*j +: 6] + step_11[5:0];
+      step_11 = $signed({difference_11, 1'b0}) >>> shift_11;
+      data_11[6*j +: 6] = current_11[6*j +: 6] + step_11[6:1] + 6'(step_11[0]);
     end
   end
 

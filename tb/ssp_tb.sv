@@ -350,12 +350,19 @@ module ssp_tb;
     end
   end
 
+  // rst_n takes effect just after the second or third clk edge after it falls
+  int detect_reset_edges = 0;
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      if (detect_valid) begin
-        fail("detect_valid high while rst_n is low");
+      detect_reset_edges++;
+      if (detect_valid && detect_reset_edges >= 4) begin
+        fail("detect_valid high from the fourth clk edge of rst_n");
       end
-    end else if (detect_valid) begin
+    end else begin
+      detect_reset_edges = 0;
+    end
+    if (rst_n && detect_valid) begin
       if ($isunknown(detect_channel)) begin
         fail("detect_channel unknown on a strobe");
       end
@@ -388,10 +395,13 @@ module ssp_tb;
   int          beat_run = 0;
   int          longest_beat_run = 0;
 
+  int event_reset_edges = 0;
+
   always @(posedge clk) begin
+    event_reset_edges = rst_n ? 0 : event_reset_edges + 1;
     if (!rst_n) begin
-      if (event_valid) begin
-        fail("event_valid high while rst_n is low");
+      if (event_valid && event_reset_edges >= 4) begin
+        fail("event_valid high from the fourth clk edge of rst_n");
       end
       event_stalled = 1'b0;
       event_header_next = 1'b1;
@@ -636,7 +646,10 @@ module ssp_tb;
   logic [1:0]  b_stalled_resp;
   logic [33:0] r_stalled_beat;
 
+  int  axi_core_reset_edges = 0;
+
   always @(posedge axi_clk) begin
+    axi_core_reset_edges = rst_n ? 0 : axi_core_reset_edges + 1;
     aw_total += int'(s_axi_awvalid && s_axi_awready);
     w_total += int'(s_axi_wvalid && s_axi_wready);
     ar_total += int'(s_axi_arvalid && s_axi_arready);
@@ -655,8 +668,8 @@ module ssp_tb;
       b_stalled = 1'b0;
       r_stalled = 1'b0;
     end else begin
-      if (!rst_n && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
-        fail("AXI ready output high while rst_n is low");
+      if (axi_core_reset_edges >= 4 && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+        fail("AXI ready output high from the fourth axi_clk edge of rst_n");
       end
       if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid})) begin
         fail("AXI handshake output unknown");
@@ -834,9 +847,9 @@ module ssp_tb;
     bit detect;
     diff = (sample << 6) - model_base[channel];
     highpass = saturate(diff, 16);
-    model_base[channel] += diff >>> rw_expected[HP_SHIFT];
+    model_base[channel] += (diff + ((1 << rw_expected[HP_SHIFT]) >> 1)) >>> rw_expected[HP_SHIFT];
     delta = saturate(highpass - model_lowpass[channel], 16);
-    lowpass = model_lowpass[channel] + ((delta * int'(rw_expected[LP_COEF])) >>> 12);
+    lowpass = model_lowpass[channel] + ((delta * int'(rw_expected[LP_COEF]) + 2048) >>> 12);
     model_lowpass[channel] = lowpass;
     magnitude = lowpass < 0 ? -lowpass : lowpass;
     window = saturate(lowpass >>> rw_expected[WIN_SHIFT], 6);
@@ -881,7 +894,7 @@ module ssp_tb;
     for (int j = 0; j < 16; j++) begin
       int value;
       value = int'($signed(template_samples[6 * j +: 6]));
-      value += (int'($signed(segment[6 * j +: 6])) - value) >>> shift;
+      value += (int'($signed(segment[6 * j +: 6])) - value + ((1 << shift) >> 1)) >>> shift;
       averaged[6 * j +: 6] = 6'(value);
     end
     return averaged;
@@ -2262,7 +2275,8 @@ module ssp_tb;
                                    logic [31:0] write_data, output logic [1:0] bresp,
                                    output bit blost, output bit b_before,
                                    output logic [31:0] rdata, output logic [1:0] rresp,
-                                   output bit rlost, output bit r_before);
+                                   output bit rlost, output bit r_before,
+                                   output bit b_early, output bit r_early);
     int aw_start;
     int w_start;
     int ar_start;
@@ -2286,7 +2300,17 @@ module ssp_tb;
         #(0.7);
         b_before = s_axi_bvalid || b_total != b_start;
         r_before = s_axi_rvalid || r_total != r_start;
-        hold_reset(core, !core, 1'b0, core ? RST_MIN_NS : AXI_RST_MIN_NS);
+        fork
+          hold_reset(core, !core, 1'b0, core ? RST_MIN_NS : AXI_RST_MIN_NS);
+
+          // responses that may still come before rst_n takes effect
+          begin
+            repeat (4) @(posedge axi_clk);
+            #(0.1);
+            b_early = s_axi_bvalid || b_total != b_start;
+            r_early = s_axi_rvalid || r_total != r_start;
+          end
+        join
       end
     join
   endtask
@@ -2318,18 +2342,23 @@ module ssp_tb;
       bit rlost;
       bit b_before;
       bit r_before;
+      bit b_early;
+      bit r_early;
       value = $urandom() & RW_MASK[THR_MULT];
       reset_in_transfer(1'b1, step, RW_ADDR[THR_MULT], value, bresp, blost, b_before, rdata,
-                        rresp, rlost, r_before);
+                        rresp, rlost, r_before, b_early, r_early);
       expect_reset_config();
       if (blost || rlost) begin
         fail($sformatf("rst_n at step %0d: transfer without a response", step));
       end
-      if (bresp != (b_before ? OKAY : SLVERR)) begin
+
+      // A response given by the fourth axi_clk edge may be OKAY, every later one is SLVERR
+      if (bresp != (b_before ? OKAY : SLVERR) && !(b_early && bresp == OKAY)) begin
         fail($sformatf("rst_n at step %0d: write response %0d, expected %0d", step, bresp,
                        b_before ? OKAY : SLVERR));
       end
-      if (rresp != (r_before ? OKAY : SLVERR) || rdata != (r_before ? ID_VALUE : 32'h0)) begin
+      if ((rresp == OKAY) ? (rdata != ID_VALUE || !(r_before || r_early))
+                          : (rresp != SLVERR || rdata != 32'h0 || r_before)) begin
         fail($sformatf("rst_n at step %0d: read %08h response %0d", step, rdata, rresp));
       end
 
@@ -2358,12 +2387,14 @@ module ssp_tb;
       bit rlost;
       bit b_before;
       bit r_before;
+      bit b_early;
+      bit r_early;
       old_value = rw_expected[DIST_LIMIT];
       do begin
         value = $urandom() & RW_MASK[DIST_LIMIT];
       end while (value == old_value);
       reset_in_transfer(1'b0, step, RW_ADDR[DIST_LIMIT], value, bresp, blost, b_before, rdata,
-                        rresp, rlost, r_before);
+                        rresp, rlost, r_before, b_early, r_early);
       if (!blost && (!b_before || bresp != OKAY)) begin
         fail($sformatf("axi_rst_n at step %0d: write response %0d", step, bresp));
       end
