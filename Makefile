@@ -23,7 +23,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # that stage when its scripts change, and ORFS then remakes it and every stage after it. The
 # stamps follow a digest of the scripts' content, not their dates, so that a new checkout of the
 # same scripts leaves a finished stage as it is.
-SCRIPTS_synth = flow/config.mk flow/macro_views.py constraints/func.sdc $(DESIGN_JSON)
+SCRIPTS_synth = flow/config.mk flow/macro_views.py constraints/func.sdc
+
+# Synthesis reads design.json's files, top, clocks and resets, not its bench list.
+DESIGN_FLOW_KEYS = jq -S 'del(.bench, .spec, .model, .goal, .lineage)' $(DESIGN_JSON)
 SCRIPTS_floorplan = flow/floorplan_size.tcl flow/floorplan.tcl flow/macro_place.tcl flow/pdn.tcl flow/trunk_tracks.tcl
 SCRIPTS_place = flow/pins.tcl flow/global_place_post.tcl flow/read_data_place.tcl flow/scan_stitch.tcl flow/tie_padding.tcl
 SCRIPTS_cts = flow/cts_setup.tcl flow/clock_trunk.tcl flow/cts_repair.tcl
@@ -34,7 +37,7 @@ SCRIPTS_finish = flow/finish.mk flow/eco.tcl flow/eco_route.tcl flow/fill_keepou
 .PHONY: FORCE
 $(FLOW_WORK)/%.digest: FORCE
 	@mkdir -p $(@D)
-	@cat $(SCRIPTS_$*) | sha1sum > $@.new
+	@{ cat $(SCRIPTS_$*); $(if $(filter synth,$*),$(DESIGN_FLOW_KEYS),true); } | sha1sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_WORK)/synth.stamp: $(FLOW_WORK)/synth.digest
