@@ -813,7 +813,7 @@ if {[llength $trunk_names] || [llength $signal_names]} {
     if {[llength $trunk_names]} {
         eco::route_changed $trunk_names met5 1
         lappend layer_notes "routing layers: [llength $trunk_names] trunk nets routed again with met1\
-            to met3 closed outside their pin windows, [llength $eco::tight] of them at the layers'\
+            to met3 closed outside their pin windows, [llength $eco::tight] of them at met4's\
             own spacing $eco::tight, [llength $eco::unfenced] of them at last without the fence\
             $eco::unfenced, [llength $eco::displaced] signal nets in their way left to the signal\
             pass"

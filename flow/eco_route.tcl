@@ -575,9 +575,11 @@ proc eco::copy_wires {lines skip} {
 }
 
 # ROUTING OF THE NAMED NETS
-# The trunk rule's double width with the layers' own spacing, for trunk nets that the router
-# cannot route at double spacing: in run 18's database a clock gate in the row under an SRAM left a
-# met4 via 0.59 um from the macro's obstruction, against the rule's 0.60 um, through 20 passes.
+# The trunk rule's double width with met4's own spacing and met5's double spacing, for trunk nets
+# that the router cannot route at double spacing: in run 18's database a clock gate in the row
+# under an SRAM left a met4 via 0.59 um from the macro's obstruction, against the rule's 0.60 um,
+# through 20 passes. met5 keeps the double spacing because a wide met5 wire at its own spacing left
+# a same-net gap of 0.48 um that the scratch router accepted and sign-off's met5 rule did not (run 19).
 proc eco::tight_rule {} {
     set block [ord::get_db_block]
     set rule [$block findNonDefaultRule clock_trunk_tight]
@@ -585,10 +587,10 @@ proc eco::tight_rule {} {
         set tech [ord::get_db_tech]
         set widths {}
         set spacings {}
-        foreach name {met4 met5} {
+        foreach {name spacing} {met4 1.0 met5 2.0} {
             set layer [$tech findLayer $name]
             lappend widths $name [expr {2.0 * [ord::dbu_to_microns [$layer getWidth]]}]
-            lappend spacings $name [ord::dbu_to_microns [$layer getSpacing]]
+            lappend spacings $name [expr {$spacing * [ord::dbu_to_microns [$layer getSpacing]]}]
         }
         create_ndr -name clock_trunk_tight -width $widths -spacing $spacings
         set rule [$block findNonDefaultRule clock_trunk_tight]
@@ -601,7 +603,7 @@ proc eco::tight_rule {} {
 # its wire and is left to the caller (eco::displaced), and a held trunk net in the way is routed
 # with the trunk. Once only routed nets, supplies, macros and the fence meet at the markers, the
 # nets without a marker keep their wires and the others are routed again behind the fence. Nets
-# still at a marker after the fourth attempt keep the double width at the layers' own spacing
+# still at a marker after the fourth attempt keep the double width at met4's own spacing
 # (eco::tight), and after the sixth they are routed without the fence (eco::unfenced).
 proc eco::route_changed {names {top met4} {fenced 0}} {
     variable route_script
@@ -727,15 +729,15 @@ proc eco::route_changed {names {top met4} {fenced 0}} {
                 foreach name $names {
                     [$block findNet $name] setNonDefaultRule $rule
                 }
-                lappend tight {*}$names
+                set tight [lsort -unique [concat $tight $names]]
             }
             if {$attempt >= 6 && $fence ne ""} {
                 set fence ""
-                lappend unfenced {*}$names
+                set unfenced [lsort -unique [concat $unfenced $names]]
             }
             utl::info FLW 800 "Attempt $attempt left $markers markers; [llength $signals] held signal\
                 nets in the way lose their wires, [llength $trunk] held trunk nets in the way join\
-                the [llength $names] nets routed again[expr {$attempt >= 4 ? " at the layers' own\
+                the [llength $names] nets routed again[expr {$attempt >= 4 ? " at met4's own\
                 spacing" : ""}][expr {$fence eq "" ? " without the fence" : ""}]."
             continue
         }
