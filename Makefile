@@ -135,7 +135,7 @@ floorplan-cases: place
 	python3 tests/cases/bad_floorplan.py $(CI_DATABASE) flow/config.mk build/floorplan-cases
 
 # FUNCTION
-.PHONY: ci ci-function model-check latency fourstate signoff
+.PHONY: ci ci-function model-check latency fourstate resets signoff
 
 model-check:
 	python3 model/ssp_model.py --selftest
@@ -147,7 +147,11 @@ latency:
 fourstate:
 	tests/fourstate/run.sh build/fourstate
 
-ci-function: model-check latency fourstate
+# The bench's reset-phase tests with its internal probes, on the RTL
+resets:
+	tests/resets/run.sh build/resets
+
+ci-function: model-check latency fourstate resets
 	signoff lock
 	signoff run signoff/yellowhammer_ssp.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 8
 
@@ -290,7 +294,7 @@ $(HANDOFF_TABLES) &: $(HANDOFF_WORK)/pins.csv $(HANDOFF_WORK)/chains.csv \
 # SIGNOFF
 # Every result is rebuilt from the checkout, then the full sign-off and the project's own checks run.
 # Each of the three runs even when one before it fails, and the target fails if any of them does.
-signoff: gds latency fourstate scan-cases
+signoff: gds latency fourstate resets scan-cases
 	status=0; \
 	python3 scripts/check_floorplan.py $(RESULTS)/6_final.odb --config flow/config.mk --routed || status=1; \
 	python3 scripts/check_clock.py $(RESULTS)/6_final.odb build/clock-check || status=1; \

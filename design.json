@@ -64,13 +64,13 @@
       "+test=workload",
       "+test=sorting",
       "+test=frames",
-      "+test=templates",
-      "+test=windows",
+      "+test=templates,template_rounding,highpass_rounding",
+      "+test=windows,skipped_windows",
       "+test=backpressure +seed=1",
       "+test=axi +seed=1",
-      "+test=axi +seed=2",
+      "+test=axi,core_reset_phases,axi_reset_phases +seed=2",
       "+test=overflow +seed=1",
-      "+test=overflow +seed=2",
+      "+test=overflow,afe_reset_phases +seed=2",
       "+test=resets +seed=1",
       "+test=resets +seed=2 +case=sorting"
     ]

@@ -220,5 +220,20 @@ The plan was checked before design work in three passes, each made from the requ
    * - C24
      - ``clk_trunk_sector_south_west_20``, routed at ``clock_trunk_tight``, has two wrong-way met5 legs 0.48 um apart joined at their top, a same-net gap that the scratch session's router did not report; sign-off's router check, which holds every net to the LEF's spacing, and the kit's deck (m5.2) each find it (run 19).
      - blocks sign-off
-     - Open, in ``signoff/pending``. A trial with double spacing kept on met5 and relaxed on met4 only left no marker in sign-off's routing group on run 19's routed database (run record 'Run 19'); not yet in the flow. Release 1.2 (run 18), without the layer pass, has no such gap.
-     - sign-off routing and drc; run 19
+     - ``clock_trunk_tight`` relaxes the spacing on met4 only and keeps met5's double spacing (b421921). A trial on run 19's routed database left no marker in sign-off's routing group.
+     - sign-off routing and drc; run 20
+   * - C25
+     - The high-pass baseline, low-pass and template running-average steps rounded toward minus infinity, so each settled below its input: a template 3.2 to 3.4 units under the mean of the segments that updated it, a steady level of 500 left at 16 sample units after the high-pass at HP_SHIFT 10, and a template that never rose at AVG_SHIFT 6 or 7.
+     - breaks function
+     - Each step rounds to nearest, the last bit shifted out entering the existing add as its carry-in (86de8eb).
+     - bench ``test=template_rounding``, ``test=highpass_rounding``; model self-test
+   * - C26
+     - A window on a channel that a short frame skipped was freed only at index 19 or by an abort after a resync. Eight such windows held every slot, so four-word frames gave no event, and a single short frame spliced a window across the missing sample.
+     - breaks function
+     - Each slot keeps a seen bit, and at the first sample of a frame every window whose channel the ending frame did not deliver is freed without a match and counted in ABORT_COUNT (86de8eb).
+     - bench ``test=skipped_windows``; model case ``frames``
+   * - C27
+     - Reset copies asserted at once by another domain's reset cleared registers that a running clock samples, between its edges: the AXI ready outputs on ``rst_n`` alone, the FIFO read side's ``sample_valid``, channel and data on ``afe_rst_n`` alone, and the request toggle and done level behind ``write_enable`` on ``axi_rst_n`` alone, where a done level cleared before its toggle repeated the last write.
+     - breaks function
+     - Copies that feed a running domain assert just after an edge of its clock; the request toggles enter clk through synchronisers and the done levels follow them; the FIFO write pointer crosses through three stages, so that the read side's reset acts first (4a5e061).
+     - bench ``test=core_reset_phases``; ``make resets`` (internal probes on the RTL), with two deliberate faults that it catches

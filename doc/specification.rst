@@ -167,7 +167,7 @@ Decision. Only templates whose valid bit is set take part. The nearer template `
      - older := ``1 - r``
      - template ``r``, new, distance ``d_n``
 
-A new template takes the centre segment ``s_0``. The running average step lies between 0 and ``s - T`` as the lane's steps do, so a template sample stays between its old value and the segment's and never leaves the 6-bit range. The matcher classifies one spike per cycle and never stalls. If the event FIFO is full, the event is dropped and counted (EVENT_DROP_COUNT), and the template update still happens.
+A new template takes the centre segment ``s_0``. The running average step lies between 0 and ``s - T`` as the lane's steps do, so a template sample stays between its old value and the segment's and never leaves the 6-bit range. Since the difference of two 6-bit samples is below 64 in magnitude, a template moves at AVG_SHIFT 6 only where the difference is 32 or more, and does not move at AVG_SHIFT 7. The matcher classifies one spike per cycle and never stalls. If the event FIFO is full, the event is dropped and counted (EVENT_DROP_COUNT), and the template update still happens.
 
 Events
 ------

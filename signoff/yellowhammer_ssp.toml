@@ -95,6 +95,16 @@ patch = "tests/faults/unreset_bvalid.patch"
 command = "tests/fourstate/run.sh build/fourstate-fault"
 says = "FOURSTATE FAIL"
 
+[[fault]]
+patch = "tests/faults/async_read_reset.patch"
+command = "tests/resets/run.sh build/resets-fault-read"
+says = "RESETS FAIL"
+
+[[fault]]
+patch = "tests/faults/unsynchronised_requests.patch"
+command = "tests/resets/run.sh build/resets-fault-requests"
+says = "RESETS FAIL"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

@@ -102,6 +102,29 @@ module ssp_tb;
     clk_count++;
   end
 
+  // CLOCK EDGE TIMES
+  realtime clk_edge_time = -1.0;
+  realtime axi_edge_time = -1.0;
+  bit      axi_edge_check = 1'b0;   // AXI outputs change only at axi_clk edges
+  bit      clk_edge_check = 1'b0;   // ingress and request probes change only at clk edges
+
+  always @(posedge clk) begin
+    clk_edge_time = $realtime;
+  end
+
+  always @(posedge axi_clk) begin
+    axi_edge_time = $realtime;
+  end
+
+  // A change in the time step of an edge passes, whatever its delta cycle
+  function automatic void expect_at_edge(bit enabled, string signal, realtime edge_time,
+                                         string clock);
+    if (enabled && $realtime != edge_time) begin
+      fail($sformatf("%s changed at %0.3f ns, between %s edges (last rising edge at %0.3f ns)",
+                     signal, $realtime, clock, edge_time));
+    end
+  endfunction
+
   // afe_clk starts at a phase that depends on the seed and never meets a clk edge
   initial begin
     int phase_seed;
@@ -710,6 +733,39 @@ module ssp_tb;
       r_stalled_beat = {s_axi_rresp, s_axi_rdata};
     end
   end
+
+  // AXI OUTPUT EDGES
+  always @(s_axi_awready) expect_at_edge(axi_edge_check, "s_axi_awready", axi_edge_time, "axi_clk");
+  always @(s_axi_wready) expect_at_edge(axi_edge_check, "s_axi_wready", axi_edge_time, "axi_clk");
+  always @(s_axi_arready) expect_at_edge(axi_edge_check, "s_axi_arready", axi_edge_time, "axi_clk");
+  always @(s_axi_bvalid) expect_at_edge(axi_edge_check, "s_axi_bvalid", axi_edge_time, "axi_clk");
+  always @(s_axi_bresp) expect_at_edge(axi_edge_check, "s_axi_bresp", axi_edge_time, "axi_clk");
+  always @(s_axi_rvalid) expect_at_edge(axi_edge_check, "s_axi_rvalid", axi_edge_time, "axi_clk");
+  always @(s_axi_rresp) expect_at_edge(axi_edge_check, "s_axi_rresp", axi_edge_time, "axi_clk");
+  always @(s_axi_rdata) expect_at_edge(axi_edge_check, "s_axi_rdata", axi_edge_time, "axi_clk");
+
+`ifdef SSP_INTERNAL_PROBES
+  // INTERNAL PROBES
+  // Hierarchical names exist only in the RTL, so the netlist runs build without this define. The
+  // FIFO head entry is written on afe_clk edges while the FIFO is empty, so sample_channel and
+  // sample_data count only while sample_valid is high.
+  always @(dut.sample_valid) begin
+    expect_at_edge(clk_edge_check, "sample_valid", clk_edge_time, "clk");
+  end
+
+  always @(dut.sample_channel or dut.sample_data) begin
+    expect_at_edge(clk_edge_check && dut.sample_valid, "sample_channel or sample_data",
+                   clk_edge_time, "clk");
+  end
+
+  always @(dut.u_regs.write_enable) begin
+    expect_at_edge(clk_edge_check, "u_regs.write_enable", clk_edge_time, "clk");
+  end
+
+  always @(dut.u_regs.read_enable) begin
+    expect_at_edge(clk_edge_check, "u_regs.read_enable", clk_edge_time, "clk");
+  end
+`endif
 
   // REGISTER HELPERS
   logic [31:0] rw_expected [RW_COUNT];
@@ -2697,53 +2753,846 @@ module ssp_tb;
     afe_reset_open_window();
   endtask
 
+  // Configuration as pairs of register index and value
+  task automatic configure(int settings [$]);
+    for (int i = 0; i + 1 < settings.size(); i += 2) begin
+      write_config(settings[i], settings[i + 1]);
+    end
+  endtask
+
+  // TEST: TEMPLATE ROUNDING
+  // At HP_SHIFT 0 and LP_COEF 4095 the window sample is the first difference of the input, so
+  // the noise on one input sample moves two window samples by up to 2 each.
+  localparam int SPIKE_SHAPE [20] = '{4, 12, 25, 48, 56, 50, 37, 25, 16, 10, 6, 3, 1, 0, 0, 0, 0,
+                                      0, 0, 0};
+
+  function automatic int magnitude_of(int value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  // Segment of a closing window that the matcher takes, and the model template after it
+  function automatic logic [95:0] model_match(int window [20], bit template_valid,
+                                              inout logic [95:0] template_samples);
+    logic [95:0] segment;
+    int peak;
+    int start;
+    int best;
+    peak = 0;
+    for (int k = 1; k < 20; k++) begin
+      if (magnitude_of(window[k]) > magnitude_of(window[peak])) begin
+        peak = k;
+      end
+    end
+    start = peak - int'(rw_expected[TMPL_PEAK]);
+    start = start > 3 ? 3 : start;
+
+    if (!template_valid) begin
+      segment = model_segment(window, start, 0);
+      template_samples = segment;
+      return segment;
+    end
+    segment = model_segment(window, start, -1);
+    best = model_distance(segment, template_samples);
+    for (int o = 0; o <= 1; o++) begin
+      if (model_distance(model_segment(window, start, o), template_samples) < best) begin
+        segment = model_segment(window, start, o);
+        best = model_distance(segment, template_samples);
+      end
+    end
+    template_samples = model_average(template_samples, segment, int'(rw_expected[AVG_SHIFT]));
+    return segment;
+  endfunction
+
+  // Sample j of a template or segment
+  function automatic int template_sample(logic [95:0] samples, int j);
+    return int'($signed(samples[6 * j +: 6]));
+  endfunction
+
+  task automatic test_template_rounding();
+    localparam int CHANNEL = 2;
+    localparam int SPIKES = 70;
+    localparam int BASELINE = 500;
+    localparam int GAP = 16;
+    real segment_sum [16];
+    logic [95:0] expected;
+    logic [95:0] samples;
+    logic [2:0] status;
+    int first_beat;
+    int headers;
+    real bias;
+    real worst;
+    string deviations;
+    reset_block();
+    model_clear();
+    watchdog_ns = $realtime + 2.0e6;
+    configure('{HP_SHIFT, 0, LP_COEF, 4095, WIN_SHIFT, 6,
+                TMPL_PEAK, 3, DIST_LIMIT, 1023, AVG_SHIFT, 3,
+                THR_MULT, 0, REFRACTORY, 15});
+    for (int c = 0; c < 512; c++) begin
+      frame_samples[c] = 10'd0;
+    end
+    foreach (segment_sum[j]) begin
+      segment_sum[j] = 0.0;
+    end
+
+    // baseline with detection off
+    frame_samples[CHANNEL] = 10'(BASELINE);
+    repeat (8) begin
+      int window;
+      void'(model_sample(CHANNEL, BASELINE, window));
+      push_frame(1);
+    end
+    wait_idle();
+    write_config(CTRL, 1);
+
+    // spikes in frames of one word, the segments from the model
+    first_beat = event_log.size();
+    for (int spike = 0; spike < SPIKES; spike++) begin
+      int window [20];
+      logic [95:0] segment;
+      for (int k = 0; k < 20 + GAP; k++) begin
+        int sample;
+        int value;
+        bit detect;
+        sample = BASELINE;
+        if (k < 20) begin
+          sample += SPIKE_SHAPE[k];
+        end
+        if (k >= 1 && k <= 15) begin
+          sample += int'($urandom_range(4, 0)) - 2;
+        end
+        detect = model_sample(CHANNEL, sample, value);
+        if (k < 20) begin
+          window[k] = value;
+        end
+        if (k == 0 && !detect) begin
+          fail("template rounding: the model detects no spike at its first sample");
+        end
+        frame_samples[CHANNEL] = 10'(sample);
+        push_frame(1);
+      end
+      segment = model_match(window, spike != 0, expected);
+      for (int j = 0; j < 16; j++) begin
+        segment_sum[j] += real'(template_sample(segment, j));
+      end
+    end
+    wait_idle();
+
+    // one event per spike, all on template 0
+    headers = 0;
+    for (int i = first_beat; i < event_log.size(); i++) begin
+      if (event_log[i][31]) begin
+        headers++;
+        if (event_log[i][30:22] != 9'(CHANNEL) || event_log[i][21]) begin
+          fail($sformatf("template rounding: event header %08h, expected channel %0d template 0",
+                         event_log[i], CHANNEL));
+        end
+      end
+    end
+    if (headers != SPIKES) begin
+      fail($sformatf("template rounding: %0d events for %0d spikes", headers, SPIKES));
+    end
+
+    // template against the mean of the segments that updated it
+    read_template(CHANNEL, 1'b0, samples, status);
+    if (status != 3'b010) begin
+      fail($sformatf("template rounding: status %03b, expected 010", status));
+    end
+    bias = 0.0;
+    worst = 0.0;
+    deviations = "";
+    for (int j = 0; j < 16; j++) begin
+      real deviation;
+      deviation = real'(template_sample(samples, j)) - segment_sum[j] / real'(SPIKES);
+      bias += deviation / 16.0;
+      worst = deviation < -worst ? -deviation : deviation > worst ? deviation : worst;
+      deviations = {deviations, $sformatf(" %0.2f", deviation)};
+    end
+    note($sformatf("template rounding: template 0 minus segment mean:%s", deviations));
+
+    // A running average rounded to nearest moves only when a segment sample is at least half a
+    // step away, so one sample can sit up to 3 units off the mean, but the average over the
+    // template is unbiased.
+    if (bias < -1.0 || bias > 1.0) begin
+      fail($sformatf("template rounding: template 0 is %0.2f units off the mean of its segments on average, at most 1 expected",
+                     bias));
+    end
+    if (worst > 3.0) begin
+      fail($sformatf("template rounding: a template sample is %0.2f units off the mean of its segments, at most 3 expected",
+                     worst));
+    end
+    if (samples != expected) begin
+      fail($sformatf("template rounding: template 0 %024h, the specification gives %024h", samples,
+                     expected));
+    end
+
+    average_rise();
+  endtask
+
+  // Template of zeros against segments of 20 at AVG_SHIFT 5. A step rounded to nearest stops
+  // within 16 of the segment, while one rounded toward minus infinity never starts.
+  task automatic average_rise();
+    localparam int CHANNEL = 1;
+    localparam int SPIKES = 8;
+    localparam int LEVEL = 20;
+    localparam int GAP = 16;
+    logic [95:0] expected;
+    logic [95:0] segment;
+    logic [95:0] samples;
+    logic [2:0] status;
+    reset_block();
+    model_clear();
+    configure('{CTRL, 1, HP_SHIFT, 15, LP_COEF, 4095,
+                WIN_SHIFT, 6, TMPL_PEAK, 0, DIST_LIMIT, 1023,
+                AVG_SHIFT, 5, THR_MULT, 0, REFRACTORY, 15});
+    expected = '0;
+    load_template(CHANNEL, 1'b0, 1'b1, expected, status);
+    for (int c = 0; c < 512; c++) begin
+      frame_samples[c] = 10'd0;
+    end
+
+    // spikes of a steady level
+    for (int spike = 0; spike < SPIKES; spike++) begin
+      int window [20];
+      for (int k = 0; k < 20 + GAP; k++) begin
+        int value;
+        frame_samples[CHANNEL] = k < 20 ? 10'(LEVEL) : 10'd0;
+        void'(model_sample(CHANNEL, int'(frame_samples[CHANNEL]), value));
+        if (k < 20) begin
+          window[k] = value;
+        end
+        push_frame(1);
+      end
+      segment = model_match(window, 1'b1, expected);
+    end
+    wait_idle();
+
+    read_template(CHANNEL, 1'b0, samples, status);
+    for (int j = 0; j < 16; j++) begin
+      int distance;
+      distance = template_sample(segment, j) - template_sample(samples, j);
+      if (distance < -16 || distance > 16) begin
+        fail($sformatf("average rise: template sample %0d is %0d after %0d segments of %0d, a step rounded to nearest stops within 16",
+                       j, template_sample(samples, j), SPIKES, template_sample(segment, j)));
+      end
+    end
+    if (samples != expected) begin
+      fail($sformatf("average rise: template 0 %024h, the specification gives %024h", samples,
+                     expected));
+    end
+  endtask
+
+  // TEST: HIGH-PASS ROUNDING
+  // A steady input of 500 from a cleared baseline. Rounded to nearest, the baseline step stops
+  // when the high-pass output is below 2 ** (HP_SHIFT - 1), 512 or 8 sample units at HP_SHIFT 10.
+  // A new template copies the window samples of that residue, so the readback shows it.
+  task automatic test_highpass_rounding();
+    localparam int CHANNEL = 9;
+    localparam int LEVEL = 500;
+    localparam int SETTLE_FRAMES = 5000;
+    localparam int RESIDUE_LIMIT = 8;
+    logic [95:0] samples;
+    logic [2:0] status;
+    int window;
+    reset_block();
+    model_clear();
+    watchdog_ns = $realtime + 4.0e6;
+    configure('{HP_SHIFT, 10, LP_COEF, 4095, WIN_SHIFT, 6,
+                TMPL_PEAK, 0, THR_MULT, 0, REFRACTORY, 15});
+    for (int c = 0; c < 512; c++) begin
+      frame_samples[c] = 10'd0;
+    end
+    frame_samples[CHANNEL] = 10'(LEVEL);
+
+    // baseline settles with detection off, frames of four words
+    afe_period = 80.0;
+    repeat (SETTLE_FRAMES) begin
+      void'(model_sample(CHANNEL, LEVEL, window));
+      push_frame(4);
+    end
+    wait_afe_drained();
+    afe_period = 250.0;
+    wait_idle();
+    note($sformatf("high-pass rounding: model residue %0d in 1/64 sample, window sample %0d",
+                   (LEVEL << 6) - model_base[CHANNEL], window));
+
+    // the residue opens a window at once
+    write_config(CTRL, 1);
+    repeat (24) begin
+      void'(model_sample(CHANNEL, LEVEL, window));
+      push_frame(4);
+    end
+    wait_idle();
+    read_template(CHANNEL, 1'b0, samples, status);
+    if (status != 3'b010) begin
+      fail($sformatf("high-pass rounding: status %03b, expected 010 from a new template", status));
+    end
+    for (int j = 0; j < 16; j++) begin
+      if (template_sample(samples, j) < 0 || template_sample(samples, j) > RESIDUE_LIMIT) begin
+        fail($sformatf("high-pass rounding: window sample %0d of a steady input of %0d reads %0d, at most %0d expected",
+                       j, LEVEL, template_sample(samples, j), RESIDUE_LIMIT));
+      end
+      if (template_sample(samples, j) != window) begin
+        fail($sformatf("high-pass rounding: window sample %0d reads %0d, the specification gives %0d",
+                       j, template_sample(samples, j), window));
+      end
+    end
+  endtask
+
+  // TEST: SKIPPED WINDOWS
+  // Every sample at 20 detects at THR_MULT 0 and HP_SHIFT 15, and 0 never does
+  task automatic skipped_window_config();
+    configure('{CTRL, 1, HP_SHIFT, 15, LP_COEF, 4095, WIN_SHIFT, 6, THR_MULT, 0, REFRACTORY, 15});
+    for (int c = 0; c < 512; c++) begin
+      frame_samples[c] = 10'd0;
+    end
+  endtask
+
+  function automatic int events_between(int first_channel, int last_channel);
+    int total;
+    total = 0;
+    for (int c = first_channel; c <= last_channel; c++) begin
+      total += events_on_channel[c];
+    end
+    return total;
+  endfunction
+
+  task automatic test_skipped_windows();
+    logic [31:0] snapshot [COUNTER_COUNT];
+    int first_detect;
+    int first_beat;
+    reset_block();
+    watchdog_ns = $realtime + 2.0e6;
+    skipped_window_config();
+    clear_channel_tallies();
+
+    // a full frame opens all eight windows, on channels 100 to 107
+    for (int c = 100; c <= 107; c++) begin
+      frame_samples[c] = 10'd20;
+    end
+    first_detect = detect_log.size();
+    push_frame(128);
+    wait_idle();
+    if (detect_log.size() - first_detect != 8 || detect_log[first_detect] != 9'd100) begin
+      fail($sformatf("skipped windows: %0d strobes from the full frame, expected 8 on channels 100 to 107",
+                     detect_log.size() - first_detect));
+    end
+    read_counters();
+    snapshot = counter_value;
+
+    // frames of four words with every channel detecting
+    for (int c = 0; c < 512; c++) begin
+      frame_samples[c] = c < 16 ? 10'd20 : 10'd0;
+    end
+    first_beat = event_log.size();
+    afe_period = 80.0;
+    repeat (600) push_frame(4);
+    wait_afe_drained();
+    afe_period = 250.0;
+    wait_idle();
+    read_counters();
+    note($sformatf("skipped windows: %0d strobes, %0d events, %0d missed captures, %0d aborted",
+                   counter_value[DETECT_COUNT] - snapshot[DETECT_COUNT],
+                   counter_value[EVENT_COUNT] - snapshot[EVENT_COUNT],
+                   counter_value[MISSED_CAPTURE_COUNT] - snapshot[MISSED_CAPTURE_COUNT],
+                   counter_value[ABORT_COUNT] - snapshot[ABORT_COUNT]));
+    if (counter_value[ABORT_COUNT] - snapshot[ABORT_COUNT] != 8) begin
+      fail($sformatf("skipped windows: ABORT_COUNT rose by %0d, expected 8 for the windows of channels 100 to 107, which the short frames skip",
+                     counter_value[ABORT_COUNT] - snapshot[ABORT_COUNT]));
+    end
+    if (events_between(100, 107) != 0) begin
+      fail($sformatf("skipped windows: %0d events from channels 100 to 107", events_between(100, 107)));
+    end
+    if (events_between(0, 15) == 0) begin
+      fail("skipped windows: no event from channels 0 to 15 in 600 short frames");
+    end
+    if (counter_value[EVENT_COUNT] - snapshot[EVENT_COUNT] != (event_log.size() - first_beat) / 2) begin
+      fail($sformatf("skipped windows: EVENT_COUNT rose by %0d, %0d events received",
+                     counter_value[EVENT_COUNT] - snapshot[EVENT_COUNT],
+                     (event_log.size() - first_beat) / 2));
+    end
+
+    single_short_frame();
+  endtask
+
+  // One frame of 12 words among frames of 26 skips channels 100 to 103, whose windows are open,
+  // while channel 5 keeps its window
+  task automatic single_short_frame();
+    logic [31:0] snapshot [COUNTER_COUNT];
+    reset_block();
+    skipped_window_config();
+    clear_channel_tallies();
+    read_counters();
+    snapshot = counter_value;
+    frame_samples[5] = 10'd20;
+    for (int c = 100; c <= 103; c++) begin
+      frame_samples[c] = 10'd20;
+    end
+    afe_period = 80.0;
+    push_frame(26);
+    for (int c = 100; c <= 103; c++) begin
+      frame_samples[c] = 10'd0;
+    end
+    push_frame(12);
+    repeat (24) push_frame(26);
+    wait_afe_drained();
+    afe_period = 250.0;
+    wait_idle();
+    read_counters();
+    if (detects_on_channel[100] != 1 || detects_on_channel[5] == 0) begin
+      fail("single short frame: no window opened on channels 5 and 100");
+    end
+    if (counter_value[ABORT_COUNT] - snapshot[ABORT_COUNT] != 4) begin
+      fail($sformatf("single short frame: ABORT_COUNT rose by %0d, expected 4 for the windows of channels 100 to 103",
+                     counter_value[ABORT_COUNT] - snapshot[ABORT_COUNT]));
+    end
+    if (events_between(100, 103) != 0) begin
+      fail($sformatf("single short frame: %0d events from windows spliced across the skipped samples of channels 100 to 103",
+                     events_between(100, 103)));
+    end
+    if (events_on_channel[5] == 0) begin
+      fail("single short frame: no event from channel 5, which every frame delivers");
+    end
+  endtask
+
+  // TEST: CORE RESET PHASES
+  // rst_n falls between axi_clk edges, with the bus idle or a read address raised just before
+  task automatic test_core_reset_phases();
+    real phases [6] = '{1.3, 5.1, 10.0, 14.9, 18.1, 23.9};
+    reset_block();
+    watchdog_ns = $realtime + 1.0e6;
+    axi_edge_check = 1'b1;
+    for (int i = 0; i < 2 * $size(phases); i++) begin
+      bit reading;
+      real phase;
+      reading = i % 2 == 1;
+      phase = phases[i / 2];
+      @(posedge axi_clk);
+      if (reading) begin
+        #(phase - 0.5);
+        s_axi_araddr = ID_ADDR;
+        s_axi_arvalid = 1'b1;
+        #(0.5);
+      end else begin
+        #(phase);
+      end
+      rst_n = 1'b0;
+      fork
+        begin
+          #(RST_MIN_NS);
+          rst_n = 1'b1;
+        end
+        if (reading) begin
+          read_across_core_reset(phase);
+        end
+      join
+      expect_reset_config();
+      wait_sweep_done();
+    end
+    axi_edge_check = 1'b0;
+  endtask
+
+  // A read accepted after rst_n falls ends with one SLVERR response
+  task automatic read_across_core_reset(real phase);
+    int cycles;
+    int responses;
+    bit in_reset;
+    cycles = 0;
+    do begin
+      @(posedge axi_clk);
+      cycles++;
+    end while (!s_axi_arready && cycles < AXI_TIMEOUT);
+    in_reset = !rst_n;
+    if (!s_axi_arready) begin
+      fail($sformatf("rst_n %0.1f ns after an axi_clk edge: read address never accepted", phase));
+      return;
+    end
+    @(negedge clk);
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b1;
+
+    cycles = 0;
+    do begin
+      @(posedge axi_clk);
+      cycles++;
+    end while (!s_axi_rvalid && cycles < AXI_TIMEOUT);
+    if (!s_axi_rvalid) begin
+      fail($sformatf("rst_n %0.1f ns after an axi_clk edge: no read response", phase));
+    end else if (in_reset && (s_axi_rresp != SLVERR || s_axi_rdata != 32'h0)) begin
+      fail($sformatf("rst_n %0.1f ns after an axi_clk edge: read accepted in reset answered %0d with %08h, expected SLVERR with 0",
+                     phase, s_axi_rresp, s_axi_rdata));
+    end else if (!in_reset && (s_axi_rresp != OKAY || s_axi_rdata != ID_VALUE)) begin
+      fail($sformatf("rst_n %0.1f ns after an axi_clk edge: read accepted after the release answered %0d with %08h",
+                     phase, s_axi_rresp, s_axi_rdata));
+    end
+
+    // no second response
+    responses = 1;
+    repeat (40) begin
+      @(posedge axi_clk);
+      responses += int'(s_axi_rvalid);
+    end
+    if (responses != 1) begin
+      fail($sformatf("rst_n %0.1f ns after an axi_clk edge: %0d read responses for one address",
+                     phase, responses));
+    end
+    @(negedge clk);
+    s_axi_rready = 1'b0;
+  endtask
+
+  // TEST: AFE RESET PHASES
+  // afe_rst_n at several phases of clk while words queue in the FIFO. Every sample detects, so
+  // the strobes must show a prefix of the stream and then whole frames from a later marker.
+  task automatic test_afe_reset_phases();
+    localparam int FRAMES = 6;
+    localparam int WORDS = 8;
+    real phases [8] = '{0.9, 2.3, 3.9, 5.6, 7.1, 8.7, 10.2, 11.8};
+    reset_block();
+    watchdog_ns = $realtime + 1.0e6;
+    configure('{CTRL, 1, HP_SHIFT, 15, LP_COEF, 4095, THR_MULT, 0, REFRACTORY, 0});
+    for (int c = 0; c < 512; c++) begin
+      frame_samples[c] = 10'(1 + c % 31);
+    end
+    foreach (phases[i]) begin
+      logic [31:0] snapshot [COUNTER_COUNT];
+      int first_detect;
+      read_counters();
+      snapshot = counter_value;
+      first_detect = detect_log.size();
+
+      // reset in mid-stream
+      clk_edge_check = 1'b1;
+      afe_period = 60.0;
+      repeat (FRAMES) push_frame(WORDS);
+      repeat (6 + i) @(posedge afe_clk);
+      @(posedge clk);
+      #(phases[i]);
+      afe_rst_n = 1'b0;
+      #(AFE_RST_MIN_NS);
+      afe_rst_n = 1'b1;
+      wait_afe_drained();
+      afe_period = 250.0;
+      wait_idle();
+      clk_edge_check = 1'b0;
+
+      read_counters();
+      check_resync_stream($sformatf("afe_rst_n %0.1f ns after a clk edge", phases[i]), snapshot,
+                          first_detect, FRAMES, 4 * WORDS);
+    end
+  endtask
+
+  task automatic check_resync_stream(string label, logic [31:0] snapshot [COUNTER_COUNT],
+                                     int first_detect, int frames, int channels);
+    int received;
+    int cut;
+    int resumed;
+    received = detect_log.size() - first_detect;
+
+    // a prefix of the stream, then whole frames from a later marker to the end
+    cut = 0;
+    while (cut < received && cut < frames * channels
+           && detect_log[first_detect + cut] == 9'(cut % channels)) begin
+      cut++;
+    end
+    resumed = -1;
+    for (int split = cut; split >= 0 && resumed < 0; split--) begin
+      for (int frame = (split + channels - 1) / channels; frame < frames; frame++) begin
+        bit same;
+        same = received - split == (frames - frame) * channels;
+        for (int k = split; same && k < received; k++) begin
+          same = detect_log[first_detect + k] == 9'((k - split) % channels);
+        end
+        if (same) begin
+          resumed = frame;
+          cut = split;
+          break;
+        end
+      end
+    end
+    if (resumed < 0) begin
+      string channels_seen;
+      channels_seen = "";
+      for (int k = 0; k < received; k++) begin
+        channels_seen = {channels_seen, $sformatf(" %0d", detect_log[first_detect + k])};
+      end
+      fail($sformatf("%s: %0d strobes are not a prefix of the stream and then whole frames:%s",
+                     label, received, channels_seen));
+      return;
+    end
+
+    // counters of the samples taken
+    if (counter_value[SAMPLE_COUNT] - snapshot[SAMPLE_COUNT] != received
+        || counter_value[DETECT_COUNT] - snapshot[DETECT_COUNT] != received
+        || counter_value[FRAME_COUNT] - snapshot[FRAME_COUNT]
+           != (cut + channels - 1) / channels + frames - resumed) begin
+      fail($sformatf("%s: %0d samples, %0d detections and %0d frames for %0d strobes from frame %0d on",
+                     label, counter_value[SAMPLE_COUNT] - snapshot[SAMPLE_COUNT],
+                     counter_value[DETECT_COUNT] - snapshot[DETECT_COUNT],
+                     counter_value[FRAME_COUNT] - snapshot[FRAME_COUNT], received, resumed));
+    end
+  endtask
+
+  // TEST: AXI RESET PHASES
+  // axi_rst_n at steps of 3.2 ns from the edge that accepts a transfer, so it lands while the
+  // request crosses to clk, while the clk side makes it and while the response comes back
+  task automatic test_axi_reset_phases();
+    localparam logic [8:0] CHANNEL = 9'd37;
+    reset_block();
+    watchdog_ns = $realtime + 2.0e6;
+    clk_edge_check = 1'b1;
+    for (int step = 0; step < 20; step++) begin
+      real offset;
+      offset = 0.9 + 3.2 * real'(step);
+      axi_reset_write(offset);
+      axi_reset_command(CHANNEL, offset);
+      axi_reset_read(offset);
+    end
+    clk_edge_check = 1'b0;
+    check_config("after axi_rst_n at every step");
+  endtask
+
+  // axi_rst_n offset ns after the edge that accepts the address, or address and data
+  task automatic axi_reset_after_accept(bit write, int aw_start, int w_start, int ar_start,
+                                        real offset);
+    realtime accept_time;
+    do begin
+      @(posedge axi_clk);
+      #(0.05);
+    end while (write ? aw_total == aw_start || w_total == w_start : ar_total == ar_start);
+    accept_time = axi_edge_time;
+    #(accept_time + offset - $realtime);
+    axi_rst_n = 1'b0;
+    axi_reset_count++;
+    #(AXI_RST_MIN_NS);
+    axi_rst_n = 1'b1;
+  endtask
+
+  // Every byte of the register changes, so a write made in part shows
+  task automatic axi_reset_write(real offset);
+    logic [31:0] old_value;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit lost;
+    int aw_start;
+    int w_start;
+    old_value = rw_expected[TMPL_DATA0 + 1];
+    value = old_value ^ {4{8'($urandom_range(255, 1))}};
+    aw_start = aw_total;
+    w_start = w_total;
+    fork
+      axi_write_timed(RW_ADDR[TMPL_DATA0 + 1], value, 4'hF, 0, 0, resp, lost);
+      axi_reset_after_accept(1'b1, aw_start, w_start, 0, offset);
+    join
+    axi_read(RW_ADDR[TMPL_DATA0 + 1], data);
+    if (data != value && data != old_value) begin
+      fail($sformatf("axi_rst_n %0.1f ns after a write was accepted: TMPL_DATA1 %08h, written %08h over %08h",
+                     offset, data, value, old_value));
+    end else if (!lost && data != value) begin
+      fail($sformatf("axi_rst_n %0.1f ns after a write was accepted: answered %0d but not written",
+                     offset, resp));
+    end
+    rw_expected[TMPL_DATA0 + 1] = data;
+  endtask
+
+  // A load returns the status before it, so a load made twice returns the status of the first
+  task automatic axi_reset_command(logic [8:0] channel, real offset);
+    logic [95:0] old_template;
+    logic [95:0] pattern;
+    logic [95:0] samples;
+    logic [31:0] reply;
+    logic [2:0] status;
+    logic [1:0] resp;
+    bit lost;
+    int aw_start;
+    int w_start;
+
+    // template 0 invalid, template 1 valid and newer
+    old_template = random_template(-32, 31);
+    load_template(channel, 1'b0, 1'b0, old_template, status);
+    load_template(channel, 1'b1, 1'b1, random_template(-32, 31), status);
+    read_template(channel, 1'b1, samples, status);
+    if (status != 3'b100) begin
+      fail($sformatf("axi_rst_n %0.1f ns after a command: status %03b before it, expected 100",
+                     offset, status));
+    end
+    pattern = random_template(-32, 31);
+    axi_write(TMPL_DATA0_ADDR, pattern[31:0]);
+    axi_write(TMPL_DATA1_ADDR, pattern[63:32]);
+    axi_write(TMPL_DATA2_ADDR, pattern[95:64]);
+
+    // load of template 0, valid
+    aw_start = aw_total;
+    w_start = w_total;
+    fork
+      axi_write_timed(TMPL_CMD_ADDR, {11'd0, 1'b1, 3'd0, 1'b1, 3'd0, 1'b0, 3'd0, channel}, 4'hF,
+                      0, 0, resp, lost);
+      axi_reset_after_accept(1'b1, aw_start, w_start, 0, offset);
+    join
+    wait_template_done(reply);
+    if (reply[2:0] != 3'b100) begin
+      fail($sformatf("axi_rst_n %0.1f ns after a load was accepted: TMPL_STATUS %03b, the load ran twice",
+                     offset, reply[2:0]));
+    end
+    read_template(channel, 1'b0, samples, status);
+    if (status == 3'b111 ? samples != pattern : status != 3'b100 || samples != old_template) begin
+      fail($sformatf("axi_rst_n %0.1f ns after a load was accepted: template 0 %024h status %03b",
+                     offset, samples, status));
+    end else if (!lost && status != 3'b111) begin
+      fail($sformatf("axi_rst_n %0.1f ns after a load was accepted: answered %0d but not loaded",
+                     offset, resp));
+    end
+  endtask
+
+  task automatic axi_reset_read(real offset);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit lost;
+    int ar_start;
+    ar_start = ar_total;
+    fork
+      axi_read_timed(ID_ADDR, 0, data, resp, lost);
+      axi_reset_after_accept(1'b0, 0, 0, ar_start, offset);
+    join
+    if (!lost && (resp != OKAY || data != ID_VALUE)) begin
+      fail($sformatf("axi_rst_n %0.1f ns after a read was accepted: %08h response %0d", offset,
+                     data, resp));
+    end
+    axi_expect(ID_ADDR, ID_VALUE, "first read after axi_rst_n");
+  endtask
+
+  // SEPARATE TEST PROCESSES
+  // Each test below runs in a process of its own. Every process gets its own copy of each task
+  // that it calls, and one process holding all tests takes many minutes to compile.
+  localparam string SEPARATE_TESTS [7] = '{"", "template_rounding", "highpass_rounding",
+                                            "skipped_windows", "core_reset_phases",
+                                            "afe_reset_phases", "axi_reset_phases"};
+  int requested_test = 0;   // index in SEPARATE_TESTS, 0 when none is running
+
+  task automatic run_separately(string name);
+    foreach (SEPARATE_TESTS[i]) begin
+      if (SEPARATE_TESTS[i] == name) begin
+        requested_test = i;
+      end
+    end
+    wait (requested_test == 0);
+  endtask
+
+  initial begin
+    forever begin
+      wait (requested_test == 1);
+      test_template_rounding();
+      requested_test = 0;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (requested_test == 2);
+      test_highpass_rounding();
+      requested_test = 0;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (requested_test == 3);
+      test_skipped_windows();
+      requested_test = 0;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (requested_test == 4);
+      test_core_reset_phases();
+      requested_test = 0;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (requested_test == 5);
+      test_afe_reset_phases();
+      requested_test = 0;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (requested_test == 6);
+      test_axi_reset_phases();
+      requested_test = 0;
+    end
+  end
+
   // MAIN
   initial begin
-    void'($value$plusargs("test=%s", test_name));
+    string tests;
+    tests = test_name;
+    void'($value$plusargs("test=%s", tests));
+    test_name = tests;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     clear_channel_tallies();
     note($sformatf("seed %0d", seed));
 
-    case (test_name)
-      "workload": test_workload();
-      "sorting": begin
-        // peaks at index 0 and late peaks that clamp, fills, averages and replacements
-        test_vector_case("sorting");
-
-        // peak on the detecting sample
-        test_peak_on_detecting_sample();
+    // tests separated by commas run one after another
+    for (int first = 0; first < tests.len(); ) begin
+      int last;
+      last = first;
+      while (last < tests.len() && tests[last] != ",") begin
+        last++;
       end
-      "frames": begin
-        // short, single-word and long frames, words before the first marker
-        test_vector_case("frames");
+      test_name = tests.substr(first, last - 1);
+      first = last + 1;
 
-        // single-word frames in bursts stall the lane and change no result
-        test_stall_bursts();
+      case (test_name)
+        "workload": test_workload();
+        "sorting": begin
+          // peaks at index 0 and late peaks that clamp, fills, averages and replacements
+          test_vector_case("sorting");
 
-        // one sample per cycle in full frames, detect latency
-        test_lane_rate();
+          // peak on the detecting sample
+          test_peak_on_detecting_sample();
+        end
+        "frames": begin
+          // short, single-word and long frames, words before the first marker
+          test_vector_case("frames");
 
-        // a channel held by template commands stalls only itself
-        test_hold_stalls();
-      end
-      "templates": begin
-        // template loads beside a learned template, invalidating loads, readback
-        test_vector_case("templates");
+          // single-word frames in bursts stall the lane and change no result
+          test_stall_bursts();
 
-        // running average at each alignment offset, segment bits by readback
-        test_offset_averages();
-      end
-      "windows": begin
-        // eight windows busy, double detections within a window, captures after them
-        test_vector_case("windows");
-      end
-      "backpressure": test_backpressure();
-      "axi": test_axi();
-      "resets": test_resets();
-      "overflow": test_overflow();
-      default: fail({"unknown test ", test_name});
-    endcase
+          // one sample per cycle in full frames, detect latency
+          test_lane_rate();
+
+          // a channel held by template commands stalls only itself
+          test_hold_stalls();
+        end
+        "templates": begin
+          // template loads beside a learned template, invalidating loads, readback
+          test_vector_case("templates");
+
+          // running average at each alignment offset, segment bits by readback
+          test_offset_averages();
+        end
+        "windows": begin
+          // eight windows busy, double detections within a window, captures after them
+          test_vector_case("windows");
+        end
+        "backpressure": test_backpressure();
+        "axi": test_axi();
+        "resets": test_resets();
+        "overflow": test_overflow();
+        "template_rounding": run_separately("template_rounding");
+        "highpass_rounding": run_separately("highpass_rounding");
+        "skipped_windows": run_separately("skipped_windows");
+        "core_reset_phases": run_separately("core_reset_phases");
+        "afe_reset_phases": run_separately("afe_reset_phases");
+        "axi_reset_phases": run_separately("axi_reset_phases");
+        default: fail({"unknown test ", test_name});
+      endcase
+    end
 
     repeat (10) @(posedge clk);
     if (errors == 0) begin
