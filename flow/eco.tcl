@@ -977,11 +977,36 @@ while {$failing && $rounds < $max_rounds} {
         set midpoint [eco::route_midpoint $net]
         if {[llength $midpoint] && [lindex $midpoint 2] > [ord::microns_to_dbu 1000]} {
             lassign $midpoint x y length load
-            set load_pins [lmap pin [get_pins -of_objects [sta::find_net $name]] {
-                expr {[get_property $pin direction] eq "input"
-                    && ![string match *diode* [get_property [get_cells -of_objects $pin] ref_name]]
-                    ? $pin : [continue]}
-            }]
+
+            # A diode nearer a load than the driver protects the loads and goes with them, since
+            # the first half would otherwise still run out to it (run 20: 1.26 ns at three diodes
+            # beside the old loads, behind the driver's buf_12).
+            lassign [$driver getAvgXY] found driver_x driver_y
+            set load_pins {}
+            set diode_pins {}
+            foreach pin [get_pins -of_objects [sta::find_net $name]] {
+                if {[get_property $pin direction] ne "input"} {
+                    continue
+                }
+                set inst [[sta::sta_to_db_pin $pin] getInst]
+                if {[string match *diode* [[$inst getMaster] getName]]} {
+                    lappend diode_pins $pin $inst
+                } else {
+                    lappend load_pins $pin
+                }
+            }
+            set load_places [lmap pin $load_pins {[[sta::sta_to_db_pin $pin] getInst] getLocation}]
+            foreach {pin inst} $diode_pins {
+                lassign [$inst getLocation] diode_x diode_y
+                set nearest [expr {hypot($diode_x - $driver_x, $diode_y - $driver_y)}]
+                foreach place $load_places {
+                    lassign $place load_x load_y
+                    if {hypot($diode_x - $load_x, $diode_y - $load_y) < $nearest} {
+                        lappend load_pins $pin
+                        break
+                    }
+                }
+            }
             insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -load_pins $load_pins \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
                 -buffer_name eco_midway -net_name eco_midway_net
