@@ -989,7 +989,7 @@ while {$failing && $rounds < $max_rounds} {
                 lappend loads $iterm
             }
         }
-        set macro_load [expr {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] isBlock]}]
+        set macro_load [expr {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]}]
         if {$macro_load && [llength $diodes]} {
             set pin "[[[lindex $loads 0] getInst] getName]/[[[lindex $loads 0] getMTerm] getName]"
             foreach inst $diodes {
