@@ -494,7 +494,7 @@ proc eco::macro_antenna_pins {file} {
     return [dict keys $pins]
 }
 
-proc eco::buffer_macro_pin {name {cell sky130_fd_sc_hd__buf_4}} {
+proc eco::buffer_macro_pin {name {cell sky130_fd_sc_hd__buf_4} {diode_pins {}}} {
     variable block
     set iterm [$block findITerm $name]
     if {$iterm eq "NULL"} {
@@ -512,7 +512,7 @@ proc eco::buffer_macro_pin {name {cell sky130_fd_sc_hd__buf_4}} {
         north {set y [expr {[$box yMax] + $step}]}
     }
     # The buffer and its net take different names, since a netlist cannot declare both under one.
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+    insert_buffer -buffer_cell $cell -load_pins [concat [get_pins $name] $diode_pins] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name eco_antenna -net_name eco_antenna_net
 }
@@ -962,15 +962,15 @@ while {$failing && $rounds < $max_rounds} {
     # the route as well, since a driver alone cannot bring the far end of so much wire within the
     # limit (run 16: nets across template row 1 routed round its east end, 1.8 to 1.9 mm for a
     # 0.44 to 0.57 mm span, kept 1.1 to 1.24 ns at their loads behind a buf_12).
-    # An SRAM input in violation whose net carries diodes takes a buf_12 beside the pin instead, and
-    # the net loses its diodes: sized for the macro's small gate area, they were most of the load
-    # (run 20: 99 diodes on u_state_a's addr0[7], 1.085 ns at the pin behind a buf_12). The long
-    # wire then ends at a gate 16 times larger, and the antenna rounds add what it still needs.
+    # An SRAM input in violation whose net carries diodes takes a buf_12 beside the pin instead, which
+    # drives the pin and the diodes that stand beside it: sized for the macro's small gate area,
+    # they were most of the load (run 20: 99 diodes on u_state_a's addr0[7], 1.085 ns at the pin
+    # behind a buf_12). The long wire then ends at a gate 16 times larger.
     set driver_buffers {}
     set signal_detours {}
     set midway_buffers {}
     set pin_buffers {}
-    set removed_diodes 0
+    set moved_diodes 0
     foreach name [eco::electrical_nets] {
         set net [$block findNet $name]
         set driver [$net getFirstOutput]
@@ -992,11 +992,18 @@ while {$failing && $rounds < $max_rounds} {
         set macro_load [expr {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]}]
         if {$macro_load && [llength $diodes]} {
             set pin "[[[lindex $loads 0] getInst] getName]/[[[lindex $loads 0] getMTerm] getName]"
+            lassign [$driver getAvgXY] found driver_x driver_y
+            lassign [[lindex $loads 0] getAvgXY] found load_x load_y
+            set diode_pins {}
             foreach inst $diodes {
-                odb::dbInst_destroy $inst
+                lassign [$inst getLocation] diode_x diode_y
+                if {hypot($diode_x - $load_x, $diode_y - $load_y)
+                        < hypot($diode_x - $driver_x, $diode_y - $driver_y)} {
+                    lappend diode_pins [get_pins [$inst getName]/DIODE]
+                }
             }
-            incr removed_diodes [llength $diodes]
-            eco::buffer_macro_pin $pin sky130_fd_sc_hd__buf_12
+            incr moved_diodes [llength $diode_pins]
+            eco::buffer_macro_pin $pin sky130_fd_sc_hd__buf_12 $diode_pins
             lappend pin_buffers $pin
         }
         set midpoint [eco::route_midpoint $net]
@@ -1045,7 +1052,7 @@ while {$failing && $rounds < $max_rounds} {
         lappend driver_buffers $name
     }
     lappend round_notes "round $rounds: [llength $pin_buffers] SRAM inputs in violation buffered beside\
-        the pin, $removed_diodes diodes removed from their nets $pin_buffers"
+        the pin, with $moved_diodes diodes beside it $pin_buffers"
     lappend round_notes "round $rounds: [llength $driver_buffers] nets in violation buffered\
         at their drivers $driver_buffers"
     lappend round_notes "round $rounds: [llength $signal_detours] of them with detours routed again\
