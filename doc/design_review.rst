@@ -237,3 +237,8 @@ The plan was checked before design work in three passes, each made from the requ
      - breaks function
      - Copies that feed a running domain assert just after an edge of its clock; the request toggles enter clk through synchronisers and the done levels follow them; the FIFO write pointer crosses through three stages, so that the read side's reset acts first (4a5e061).
      - bench ``test=core_reset_phases``; ``make resets`` (internal probes on the RTL), with two deliberate faults that it catches
+   * - C28
+     - The ECO's midway buffer on a long two-pin net took the loads but left the net's antenna diodes, which stand beside the old loads, on the driver's half, and an SRAM input carried 99 diodes sized for the macro's assumed gate area: 11 slew pins at ss, up to 1.26 ns against 1.0 (run 20, first pass).
+     - blocks sign-off
+     - A diode nearer a load than the driver moves with the loads (7d98236); an SRAM input in violation that carries diodes is put behind a buf_12 beside the pin, which drives the pin and the diodes beside it (d9dde59).
+     - sign-off electrical; run 20

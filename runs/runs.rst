@@ -186,3 +186,12 @@ Figures are at the slow corner unless marked. Setup and hold are WNS in ns.
      - 1 router marker and 1 deck marker (m5.2), the same same-net met5 gap on a trunk net; LVS passes
      - 484,969 (sign-off's cell area)
      - 19-layer-pass.rst
+   * - 20
+     - release 1.3: ``make signoff`` from a clean clone (b421921) with the RTL mends of the rounding, short frames and reset copies, then the ECO stage and the checks again at 7d98236, c97f6bd (stopped in the ECO) and d9dde59; SIGNOFF PASS, trunk layer check fails
+     - +0.268 (func, extracted)
+     - 0.000
+     - +0.435 ss, +0.104 ff (func); +0.487 ss, +0.104 ff (shift)
+     - 0 edges
+     - none; LVS passes
+     - 478,887 (sign-off's cell area)
+     - 20-rtl-mends.rst
