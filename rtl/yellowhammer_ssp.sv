@@ -44,16 +44,30 @@ module yellowhammer_ssp #(
 );
 
   // RESET COPIES
+  // rst_n enters clk only through axi_clk: u_axi_link_reset samples it at axi_clk edges, the AXI
+  // link copy asserts just after the edge at which that synchroniser's output falls, and the core
+  // copy samples the same output on clk, so it asserts two clk edges (one axi_clk cycle) later.
+  // The ready outputs are therefore low at every axi_clk edge at which the clk domain is in reset.
+  // The synchroniser's stages are not cleared by axi_rst_n, so an AXI reset never reaches clk.
   logic core_rst_n;
   logic axi_proto_rst_n;
   logic axi_link_rst_n;
+  logic link_seen_rst_n;
   logic afe_write_rst_n;
   logic ingress_read_rst_n;
+
+  ssp_reset_sync u_axi_link_reset (
+    .clk         (axi_clk),
+    .rst_async_n (1'b1),
+    .rst_sync_n  (rst_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (link_seen_rst_n)
+  );
 
   ssp_reset_sync u_core_reset (
     .clk         (clk),
     .rst_async_n (1'b1),
-    .rst_sync_n  (rst_n),
+    .rst_sync_n  (link_seen_rst_n),
     .test_mode   (test_mode),
     .rst_out_n   (core_rst_n)
   );
@@ -66,13 +80,9 @@ module yellowhammer_ssp #(
     .rst_out_n   (axi_proto_rst_n)
   );
 
-  ssp_reset_sync u_axi_link_reset (
-    .clk         (axi_clk),
-    .rst_async_n (axi_rst_n),
-    .rst_sync_n  (rst_n),
-    .test_mode   (test_mode),
-    .rst_out_n   (axi_link_rst_n)
-  );
+  // Both terms are outputs of axi_clk synchronisers, so the link copy asserts at once for
+  // axi_rst_n, at an axi_clk edge for rst_n, and is released at an axi_clk edge.
+  assign axi_link_rst_n = link_seen_rst_n & axi_proto_rst_n;
 
   ssp_reset_sync u_afe_reset (
     .clk         (afe_clk),

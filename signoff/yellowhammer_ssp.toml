@@ -125,13 +125,13 @@ reason = "FIFO words, read by clk only at entries that the synchronised write po
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_afe_reset.stage_q", "u_axi_link_reset.stage_q", "u_core_reset.stage_q", "u_ingress_read_reset.stage_q"]
-reason = "core reset, sampled by the synchronisers of clk and axi_clk and asserted at once only in afe_clk, which it clears whole"
+to = ["u_afe_reset.stage_q", "u_axi_link_reset.stage_q", "u_ingress_read_reset.stage_q"]
+reason = "core reset, sampled in axi_clk by the link synchroniser (whose output the clk copy samples, so that the AXI readies fall first) and in clk by the FIFO read side's synchroniser, and asserted at once only in afe_clk, which it clears whole"
 
 [[crossing]]
 scheme = "reset"
 from = ["axi_rst_n"]
-to = ["u_axi_link_reset.stage_q", "u_axi_reset.stage_q"]
+to = ["u_axi_reset.stage_q"]
 reason = "AXI reset, asserted at once and released in axi_clk; clk follows the cleared request toggles through their synchronisers"
 
 [[crossing]]

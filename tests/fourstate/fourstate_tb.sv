@@ -80,9 +80,11 @@ module fourstate_tb;
   integer cycle;
   integer unknown = 0;
 
+  // The clk domain enters reset by the eighth clk edge after rst_n falls, so every control output
+  // is driven from reset from the ninth edge on (the specification's Resets section).
   initial begin
     @(negedge rst_n);
-    #20;
+    repeat (9) @(posedge clk);
     for (cycle = 0; cycle < 1200; cycle = cycle + 1) begin
       @(negedge clk);
       if (^control === 1'bx) begin
