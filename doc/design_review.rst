@@ -85,7 +85,7 @@ The plan was checked before design work in three passes, each made from the requ
    * - S2
      - rst_n alone after the AXI slave had accepted a transfer cleared the core's side, and the slave waited for a response forever. A one-cycle rst_n pulse could fall between axi_clk edges.
      - breaks function
-     - The core reset reaches the AXI side as an asynchronously asserted copy. Accepted transfers end with SLVERR, ``wready`` is held low too, and each reset has a minimum length.
+     - The AXI link copy and the core copy both follow one axi_clk synchroniser of ``rst_n``, so the ready outputs fall one axi_clk cycle before the clk domain enters reset. Transfers still in progress end with SLVERR, ``wready`` is held low too, and each reset has a minimum length.
      - bench run resets
    * - S3
      - Paths between clk and axi_clk were timed with ideal pins, so hold allowed only the 50 ps uncertainty of pin skew. A 300 ps late axi_clk at chip level would miss hold by 250 ps.
@@ -235,10 +235,15 @@ The plan was checked before design work in three passes, each made from the requ
    * - C27
      - Reset copies asserted at once by another domain's reset cleared registers that a running clock samples, between its edges: the AXI ready outputs on ``rst_n`` alone, the FIFO read side's ``sample_valid``, channel and data on ``afe_rst_n`` alone, and the request toggle and done level behind ``write_enable`` on ``axi_rst_n`` alone, where a done level cleared before its toggle repeated the last write.
      - breaks function
-     - Copies that feed a running domain assert just after an edge of its clock; the request toggles enter clk through synchronisers and the done levels follow them; the FIFO write pointer crosses through three stages, so that the read side's reset acts first (4a5e061).
+     - Copies that feed a running domain assert just after an edge of its clock (for the AXI ready outputs on ``rst_n``, the link synchroniser, see C29); the request toggles enter clk through synchronisers and the done levels follow them; the FIFO write pointer crosses through three stages, so that the read side's reset acts first (4a5e061).
      - bench ``test=core_reset_phases``; ``make resets`` (internal probes on the RTL), with two deliberate faults that it catches
    * - C28
      - The ECO's midway buffer on a long two-pin net took the loads but left the net's antenna diodes, which stand beside the old loads, on the driver's half, and an SRAM input carried 99 diodes sized for the macro's assumed gate area: 11 slew pins at ss, up to 1.26 ns against 1.0 (run 20, first pass).
      - blocks sign-off
      - A diode nearer a load than the driver moves with the loads (7d98236); an SRAM input in violation that carries diodes is put behind a buf_12 beside the pin, which drives the pin and the diodes beside it (d9dde59).
      - sign-off electrical; run 20
+   * - C29
+     - ``rst_n`` was sampled by two independent synchronisers, on clk for the core copy and on axi_clk for the AXI link copy, and the core copy asserted one to four clk cycles first, so the slave could take AW, W and AR at one or two axi_clk edges while the clk domain was in reset.
+     - breaks function
+     - The core copy samples the output of the axi_clk synchroniser that asserts the AXI link copy, so it asserts two clk edges after the ready outputs fall (1be72c0).
+     - bench ``test=core_reset_order``; ``make resets``

@@ -90,7 +90,7 @@ Port budgets count from the mean clock arrival at the block's registers, which l
 Resets
 ------
 
-All three resets are asynchronous, active low, and may be asserted at any time. Each must stay low for its minimum length (``rst_n`` 500 ns, ``axi_rst_n`` 51.2 ns, ``afe_rst_n`` 500 ns) with its clocks running. ``axi_rst_n`` clears the AXI slave at once. ``rst_n`` takes effect in clk and axi_clk just after the second or third rising edge after it falls, so ``detect_valid``, ``event_valid`` and the AXI ready outputs are low from the fourth edge, and the block's outputs change only after edges of their clocks. After ``rst_n`` the block clears its state memories for 512 clk cycles, and STATUS bit 0 shows it.
+All three resets are asynchronous, active low, and may be asserted at any time. Each must stay low for its minimum length (``rst_n`` 500 ns, ``axi_rst_n`` 51.2 ns, ``afe_rst_n`` 500 ns) with its clocks running. ``axi_rst_n`` clears the AXI slave at once. ``rst_n`` takes effect in axi_clk just after the second or third axi_clk edge after it falls, so the AXI ready outputs are low from the fourth axi_clk edge, and in clk two clk edges later, so ``detect_valid`` and ``event_valid`` are low from the ninth clk edge. The block's outputs change only after edges of their clocks, and the slave accepts no transfer while the clk domain is in reset. After ``rst_n`` the block clears its state memories for 512 clk cycles, and STATUS bit 0 shows it.
 
 Port timing
 -----------

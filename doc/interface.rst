@@ -125,7 +125,7 @@ Ports
      -
      - scan chain outputs
 
-All outputs are driven from registers. ``detect_valid`` and ``event_valid`` are low while ``rst_n`` is in effect, ``awready``, ``wready`` and ``arready`` while ``rst_n`` or ``axi_rst_n`` is, and ``bvalid`` and ``rvalid`` while ``axi_rst_n`` is. ``axi_rst_n`` takes effect at once. ``rst_n`` takes effect just after the second or third rising edge of each clock after it falls, so these outputs are low from the fourth (see the specification's Resets section).
+All outputs are driven from registers. ``detect_valid`` and ``event_valid`` are low while ``rst_n`` is in effect, ``awready``, ``wready`` and ``arready`` while ``rst_n`` or ``axi_rst_n`` is, and ``bvalid`` and ``rvalid`` while ``axi_rst_n`` is. ``axi_rst_n`` takes effect at once. ``rst_n`` takes effect in axi_clk just after the second or third axi_clk rising edge after it falls, so the ready outputs are low from the fourth, and in clk two clk edges later, so ``detect_valid`` and ``event_valid`` are low from the ninth clk rising edge. No transfer is accepted at an axi_clk edge at which the clk domain is in reset (see the specification's Resets section).
 
 AFE ingress
 -----------
@@ -368,7 +368,7 @@ Requests that meet
    * - short frame that skips a channel whose window is open
      - The window is discarded without a match when the first sample of the next frame reaches the capture stage, and ABORT_COUNT rises by one for it. Windows of the channels that the frame delivered go on. A later detection on the skipped channel opens a new window.
    * - rst_n during an AXI transfer
-     - ``awready``, ``wready`` and ``arready`` are low from the fourth axi_clk rising edge after ``rst_n`` falls until after the release. A transfer accepted after ``rst_n`` falls, and one that the clk domain had not made when its reset took effect, ends with SLVERR and has no effect, and reads return 0. A write of which the address or the data was accepted before the core reset ends with SLVERR and has no effect, even when its other part comes after the release.
+     - ``awready``, ``wready`` and ``arready`` are low from the fourth axi_clk rising edge after ``rst_n`` falls until after the release, and the clk domain enters reset two clk edges after they fall, so no transfer is accepted while it is in reset. A transfer ends with OKAY only if its done level reached the slave by the axi_clk edge after which the ready outputs fall. Every other transfer in progress, and every transfer accepted after ``rst_n`` falls, ends with SLVERR and has no effect, and reads return 0. A write of which only the address or only the data had been accepted when the ready outputs fell ends with SLVERR and has no effect, even when its other part comes after the release.
    * - axi_rst_n during an AXI transfer
      - The transfer is lost with no response. A write or command that the clk domain had made stays, the others are dropped, and none is made twice.
    * - afe_rst_n or FIFO overflow during a frame

@@ -292,14 +292,14 @@ Clocks
 
 axi_clk rises with every other clk edge. Paths between clk and axi_clk are timed as synchronous, with the pin-to-pin skew that the chip must hold (0.5 ns either way, see *yellowhammer-ssp integration notes*) added as clock uncertainty between the two clocks. Between the two, every request is a toggle (axi_clk to clk, through a two-flop synchroniser and taken once by edge detection) and every response a level held until acknowledged (clk to axi_clk). A one-cycle pulse would be lost or seen twice across that ratio.
 
-afe_clk crosses into clk only at the ingress FIFO: Gray pointers through two-flop synchronisers, and FIFO words read only after their pointer has crossed.
+afe_clk crosses into clk only at the ingress FIFO: the Gray write pointer through a three-stage synchroniser into clk, the read pointer through a two-flop synchroniser into afe_clk, and FIFO words read only after their pointer has crossed.
 
 Clock gating uses ``ssp_clock_gate``, a wrapper around ``sky130_fd_sc_hd__sdlclkp_4`` with its scan enable on ``scan_en``. Every register bank with an enable is gated: lane stages, capture windows, matcher stages, the event FIFO, the FIFO storage, configuration and counters.
 
 Resets
 ------
 
-There is one active-low reset per domain: ``rst_n``, ``axi_rst_n`` and ``afe_rst_n``. Each reaches the logic through a copy made by ``ssp_reset_sync`` for one clock, and a copy is released two edges of its clock after its resets are all high. A copy asserts at once only where it clears the whole receiving domain and that domain's registers reach running clocks only through synchronisers. Every other copy samples its reset like data and asserts just after the second or third rising edge of its clock after the reset falls, so that no register of a running clock sees a cleared register change between its edges. The copies in use are:
+There is one active-low reset per domain: ``rst_n``, ``axi_rst_n`` and ``afe_rst_n``. Each reaches the logic through copies made by ``ssp_reset_sync``, each for one clock, and a copy is released two edges of its clock after its inputs are all high. A copy asserts at once only where it clears the whole receiving domain and that domain's registers reach running clocks only through synchronisers. Every other copy samples its reset like data and asserts just after the second or third rising edge of its clock after the reset falls, so that no register of a running clock sees a cleared register change between its edges. ``rst_n`` reaches clk only through axi_clk: the link synchroniser samples it on axi_clk, and both the AXI link copy and the core copy follow that synchroniser's output. The AXI link copy is the AND of that output and the AXI copy. The clk domain therefore enters reset one axi_clk cycle after the AXI ready outputs fall, and leaves it just after the edge at which they rise again. The copies in use are:
 
 .. list-table::
    :header-rows: 1
@@ -309,10 +309,15 @@ There is one active-low reset per domain: ``rst_n``, ``axi_rst_n`` and ``afe_rst
      - asserted by
      - assertion
      - clears
+   * - link synchroniser
+     - axi_clk
+     - rst_n
+     - at an axi_clk edge
+     - no register (it feeds the core and AXI link copies)
    * - core
      - clk
-     - rst_n
-     - at a clk edge
+     - rst_n, through the link synchroniser
+     - at the second clk edge after the link synchroniser
      - lane, capture, matcher, events, registers, counters, frame counter, request synchronisers and done levels
    * - axi
      - axi_clk
@@ -321,8 +326,8 @@ There is one active-low reset per domain: ``rst_n``, ``axi_rst_n`` and ``afe_rst
      - AXI protocol logic
    * - axi link
      - axi_clk
-     - axi_rst_n, or rst_n
-     - at once for axi_rst_n, at an axi_clk edge for rst_n
+     - axi_rst_n, or rst_n through the link synchroniser
+     - at once for axi_rst_n, with the link synchroniser for rst_n
      - request toggles, ready outputs
    * - afe
      - afe_clk
@@ -339,7 +344,7 @@ Two crossings need more than the copies. The request toggles, which the AXI rese
 
 A reset of one domain alone, with the edges counted from the first rising edge after the reset falls:
 
-- ``rst_n`` clears the whole clk domain, configuration included, both sides of the FIFO and both sides of the handshake. The clk domain enters reset just after its second or third clk edge, so ``detect_valid`` and ``event_valid`` are low from the fourth clk edge. ``awready``, ``wready`` and ``arready`` fall just after the second or third axi_clk edge and are low from the fourth. A transfer that the clk domain had not made when its copy asserted, and every transfer accepted after ``rst_n`` falls, ends with SLVERR (read data 0) and has no effect. The AFE input register and the FIFO write side clear at once. After release the lane clears both state macros, one row per cycle (512 cycles). During that sweep the read side reads and discards words, so the FIFO never fills, and it then resyncs on a marker. Templates are not cleared; their valid bits are.
+- ``rst_n`` clears the whole clk domain, configuration included, both sides of the FIFO and both sides of the handshake. ``awready``, ``wready`` and ``arready`` fall just after the second or third axi_clk edge and are low from the fourth. The clk domain enters reset two clk edges later, just after its fifth to eighth clk edge, so ``detect_valid`` and ``event_valid`` are low from the ninth clk edge, and the slave takes no transfer at an axi_clk edge at which the clk domain is in reset. A transfer ends with OKAY only if its done level reached the slave by the axi_clk edge after which the ready outputs fall. Every other transfer in progress, and every transfer accepted after ``rst_n`` falls, ends with SLVERR (read data 0). The clk domain can still make such a transfer in its last two cycles before it enters reset, and the reset then clears whatever the transfer wrote, so it has no effect. After ``rst_n`` rises the ready outputs rise just after the third or fourth axi_clk edge, and the clk domain leaves reset just after the same edge (its fifth to eighth clk edge), so the first transfer after the release finds it running. The AFE input register and the FIFO write side clear at once. After release the lane clears both state macros, one row per cycle (512 cycles). During that sweep the read side reads and discards words, so the FIFO never fills, and it then resyncs on a marker. Templates are not cleared; their valid bits are.
 - ``axi_rst_n`` clears the AXI protocol logic, the ready outputs and the request toggles at once, so every AXI output is low while it is asserted. Configuration and counters live in the clk domain and are kept. A transfer in flight is lost with no response. A write or command that the clk domain had made stays, one whose toggle had not reached it is dropped, and none is made twice.
 - ``afe_rst_n`` clears the AFE input register and the FIFO write side at once, and the FIFO read side just after the second or third clk edge. No sample is delivered from that edge on. The read side then resyncs on the next marker, and the first sample after it aborts every open window. Configuration, counters, the frame counter and the templates are kept.
 
@@ -425,7 +430,7 @@ One module per file under ``rtl/``. Signal names between units carry the pipelin
      - ``sky130_fd_sc_hd__sdlclkp_4``
    * - ssp_sync
      - any
-     - two-flop synchroniser
+     - synchroniser, two stages unless its parameter sets more
    * - ssp_reset_sync
      - any
      - reset synchroniser with test bypass
