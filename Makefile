@@ -269,15 +269,26 @@ $(HANDOFF_BASE).%.sdc $(HANDOFF_WORK)/%.slack $(HANDOFF_WORK)/%.latency.csv: $(R
 		$(HANDOFF_OPENROAD) flow/handoff_timing.tcl,$(HANDOFF_WORK)/timing_$*.log)
 
 # The stem is the corner. Each model is written in a session with only that corner's views.
-$(HANDOFF_BASE).func.%.lib $(HANDOFF_BASE).func.%.early.lib: $(HANDOFF_BASE).func.%.sdc $(HANDOFF_WORK)/func.%.slack \
-		$(HANDOFF_BASE).%.spef $(RESULTS)/6_final.odb flow/handoff_model.tcl scripts/handoff_derate.py \
-		scripts/handoff_model.py | gds
+# write_timing_model counts a port's driving cell into every arc from it, the clock ports' too,
+# which the top's own drivers then add again. The models are therefore written from a copy of
+# the SDC without set_driving_cell, against worst slacks timed from the same copy.
+$(HANDOFF_BASE).func.%.lib $(HANDOFF_BASE).func.%.early.lib: $(HANDOFF_BASE).func.%.sdc \
+		$(HANDOFF_BASE).%.spef $(RESULTS)/6_final.odb constraints/func.sdc flow/handoff_timing.tcl \
+		flow/handoff_model.tcl scripts/handoff_derate.py scripts/handoff_model.py | gds
 	python3 scripts/handoff_derate.py --sdc $(HANDOFF_BASE).func.$*.sdc \
 		--cells $(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib --sram $(MACRO_LIB) --sram-cell $(SRAM) \
 		--spef $(HANDOFF_BASE).$*.spef --out $(HANDOFF_WORK)/model_$*
+	sed '/^set_driving_cell /d' constraints/func.sdc > $(HANDOFF_WORK)/model_$*/undriven.sdc
+	! grep -q 'set_driving_cell' $(HANDOFF_WORK)/model_$*/undriven.sdc
+	$(call run_logged,DATABASE=$(RESULTS)/6_final.odb CELL_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib \
+		SRAM_LIB=$(MACRO_LIB) SPEF=$(HANDOFF_BASE).$*.spef SDC=$(HANDOFF_WORK)/model_$*/undriven.sdc \
+		SIGNOFF_ROLE=$(role_$*) MODE=func CORNER=$* OUT_SDC=$(HANDOFF_WORK)/model_$*/undriven.out.sdc \
+		SLACK=$(HANDOFF_WORK)/model_$*/undriven.slack LATENCY=$(HANDOFF_WORK)/model_$*/undriven.latency.csv \
+		$(HANDOFF_OPENROAD) flow/handoff_timing.tcl,$(HANDOFF_WORK)/model_$*_undriven.log)
 	for views in both early; do \
 		$(call run_logged,DATABASE=$(RESULTS)/6_final.odb VIEWS=$$views WORK=$(HANDOFF_WORK)/model_$* \
-			SDC=constraints/func.sdc SIGNOFF_ROLE=$(role_$*) SLACK=$(HANDOFF_WORK)/func.$*.slack \
+			SDC=$(HANDOFF_WORK)/model_$*/undriven.sdc SIGNOFF_ROLE=$(role_$*) \
+			SLACK=$(HANDOFF_WORK)/model_$*/undriven.slack \
 			LIBRARY=$(HANDOFF_DESIGN)_func_$* OUT_LIB=$(HANDOFF_WORK)/model_$*/$$views.lib \
 			$(HANDOFF_OPENROAD) flow/handoff_model.tcl,$(HANDOFF_WORK)/model_$*_$$views.log); \
 	done

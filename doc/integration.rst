@@ -47,7 +47,7 @@ How the views are made:
 - Each SDC is read in a session with the database, the corner's Liberty and its SPEF, with the clocks propagated, and written out with ``write_sdc``. The mode's SDC computes its port budgets from the mean clock arrival at the block's registers, which the top cannot compute. The written SDC holds the result as a ``-reference_pin`` on one register clock pin of each clock, which any session with the netlist resolves, together with the derates of the corner.
 - Each timing model is written by ``write_timing_model`` in a session of its own that loads only its corner. That command sets the SDC's derates aside, so the session reads copies of the cell and SRAM Liberty whose delay tables, and of the SPEF whose wire resistance, are scaled by the SDC's early and late derates, and removes the SDC's own. The scaled views must give the SDC's worst setup and hold slack or up to 0.1 ns less, never more. The model holds one late value per delay arc, so a second session with early views only gives the early twin its clock-to-output delays. A top reads the two as ``read_liberty -max`` and ``read_liberty -min`` of the same corner.
 
-The models describe the func mode only. Shift is timed at the top with the netlist, the SPEF and the shift SDC. The model's input checks assume the SDC's driver (sky130_fd_sc_hd__buf_2), and its clock-to-output tables follow the load.
+The models describe the func mode only. Shift is timed at the top with the netlist, the SPEF and the shift SDC. The models are written from the func SDC without its port drivers, because ``write_timing_model`` would count the driver of each port, the clock pins' included, into every arc from it, and the top's own drivers then add their delay again. Their input checks and clock-to-output tables follow the input slew and the load that the top gives them, and the worst slacks that the scaled views must give are timed from the same SDC without drivers.
 
 Floorplan and keep-out
 ----------------------
