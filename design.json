@@ -68,7 +68,7 @@
       "+test=windows,skipped_windows",
       "+test=backpressure +seed=1",
       "+test=axi +seed=1",
-      "+test=axi,core_reset_phases,axi_reset_phases +seed=2",
+      "+test=axi,core_reset_phases,axi_reset_phases,core_reset_order +seed=2",
       "+test=overflow +seed=1",
       "+test=overflow,afe_reset_phases +seed=2",
       "+test=resets +seed=1",

@@ -344,7 +344,7 @@ Two crossings need more than the copies. The request toggles, which the AXI rese
 
 A reset of one domain alone, with the edges counted from the first rising edge after the reset falls:
 
-- ``rst_n`` clears the whole clk domain, configuration included, both sides of the FIFO and both sides of the handshake. ``awready``, ``wready`` and ``arready`` fall just after the second or third axi_clk edge and are low from the fourth. The clk domain enters reset two clk edges later, just after its fifth to eighth clk edge, so ``detect_valid`` and ``event_valid`` are low from the ninth clk edge, and the slave takes no transfer at an axi_clk edge at which the clk domain is in reset. A transfer ends with OKAY only if its done level reached the slave by the axi_clk edge after which the ready outputs fall. Every other transfer in progress, and every transfer accepted after ``rst_n`` falls, ends with SLVERR (read data 0). The clk domain can still make such a transfer in its last two cycles before it enters reset, and the reset then clears whatever the transfer wrote, so it has no effect. After ``rst_n`` rises the ready outputs rise just after the third or fourth axi_clk edge, and the clk domain leaves reset just after the same edge (its fifth to eighth clk edge), so the first transfer after the release finds it running. The AFE input register and the FIFO write side clear at once. After release the lane clears both state macros, one row per cycle (512 cycles). During that sweep the read side reads and discards words, so the FIFO never fills, and it then resyncs on a marker. Templates are not cleared; their valid bits are.
+- ``rst_n`` clears the whole clk domain, configuration included, both sides of the FIFO and both sides of the handshake. ``awready``, ``wready`` and ``arready`` fall just after the second or third axi_clk edge and are low from the fourth. The clk domain enters reset two clk edges later, just after its fifth to eighth clk edge, so ``detect_valid`` and ``event_valid`` are low from the ninth clk edge, and the slave takes no transfer at an axi_clk edge at which the clk domain is in reset. A transfer ends with OKAY only if its done level reached the slave by the axi_clk edge after which the ready outputs fall. Every other transfer in progress, and every transfer accepted after ``rst_n`` falls, ends with SLVERR (read data 0). The clk domain can still make such a transfer in its last two cycles before it enters reset, and the reset then clears whatever the transfer wrote (a template command reaches its memories no earlier than its fifth cycle), so it has no effect. After ``rst_n`` rises the ready outputs rise just after the third or fourth axi_clk edge, and the clk domain leaves reset just after the same edge (its fifth to eighth clk edge), so the first transfer after the release finds it running. The AFE input register and the FIFO write side clear at once. After release the lane clears both state macros, one row per cycle (512 cycles). During that sweep the read side reads and discards words, so the FIFO never fills, and it then resyncs on a marker. Templates are not cleared; their valid bits are.
 - ``axi_rst_n`` clears the AXI protocol logic, the ready outputs and the request toggles at once, so every AXI output is low while it is asserted. Configuration and counters live in the clk domain and are kept. A transfer in flight is lost with no response. A write or command that the clk domain had made stays, one whose toggle had not reached it is dropped, and none is made twice.
 - ``afe_rst_n`` clears the AFE input register and the FIFO write side at once, and the FIFO read side just after the second or third clk edge. No sample is delivered from that edge on. The read side then resyncs on the next marker, and the first sample after it aborts every open window. Configuration, counters, the frame counter and the templates are kept.
 

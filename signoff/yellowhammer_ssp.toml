@@ -105,6 +105,11 @@ patch = "tests/faults/unsynchronised_requests.patch"
 command = "tests/resets/run.sh build/resets-fault-requests"
 says = "RESETS FAIL"
 
+[[fault]]
+patch = "tests/faults/unordered_core_reset.patch"
+command = "tests/resets/run.sh build/resets-fault-order"
+says = "RESETS FAIL"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

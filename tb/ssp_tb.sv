@@ -72,6 +72,7 @@ module ssp_tb;
   localparam real RST_MIN_NS = 500.0;
   localparam real AXI_RST_MIN_NS = 51.2;
   localparam real AFE_RST_MIN_NS = 500.0;
+  localparam int CORE_RESET_EDGES = 9;   // clk edge of rst_n from which the clk domain outputs are low
 
   // CLOCKS
   real clk_period = 12.8;
@@ -373,14 +374,14 @@ module ssp_tb;
     end
   end
 
-  // rst_n takes effect just after the second or third clk edge after it falls
+  // rst_n reaches the clk domain just after the fifth to eighth clk edge after it falls
   int detect_reset_edges = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       detect_reset_edges++;
-      if (detect_valid && detect_reset_edges >= 4) begin
-        fail("detect_valid high from the fourth clk edge of rst_n");
+      if (detect_valid && detect_reset_edges >= CORE_RESET_EDGES) begin
+        fail($sformatf("detect_valid high from clk edge %0d of rst_n", CORE_RESET_EDGES));
       end
     end else begin
       detect_reset_edges = 0;
@@ -423,8 +424,8 @@ module ssp_tb;
   always @(posedge clk) begin
     event_reset_edges = rst_n ? 0 : event_reset_edges + 1;
     if (!rst_n) begin
-      if (event_valid && event_reset_edges >= 4) begin
-        fail("event_valid high from the fourth clk edge of rst_n");
+      if (event_valid && event_reset_edges >= CORE_RESET_EDGES) begin
+        fail($sformatf("event_valid high from clk edge %0d of rst_n", CORE_RESET_EDGES));
       end
       event_stalled = 1'b0;
       event_header_next = 1'b1;
@@ -764,6 +765,17 @@ module ssp_tb;
 
   always @(dut.u_regs.read_enable) begin
     expect_at_edge(clk_edge_check, "u_regs.read_enable", clk_edge_time, "clk");
+  end
+
+  // No request taken while the clk domain is in reset
+  always @(posedge axi_clk) begin
+    if (dut.core_rst_n === 1'b0
+        && ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready)
+            || (s_axi_arvalid && s_axi_arready))) begin
+      fail($sformatf("handshake (AW %0b, W %0b, AR %0b) at an axi_clk edge with core_rst_n low",
+                     s_axi_awvalid && s_axi_awready, s_axi_wvalid && s_axi_wready,
+                     s_axi_arvalid && s_axi_arready));
+    end
   end
 `endif
 
@@ -3461,12 +3473,212 @@ module ssp_tb;
     axi_expect(ID_ADDR, ID_VALUE, "first read after axi_rst_n");
   endtask
 
+  // TEST: CORE RESET ORDER
+  // rst_n falls at phases across one axi_clk cycle while an event waits at the port with
+  // event_ready low, and AW, W and AR are raised from the first axi_clk edge after the fall. No
+  // request may be taken at an axi_clk edge after the clk edge at which event_valid falls.
+  task automatic test_core_reset_order();
+    localparam int CHANNEL = 3;
+    real phases [$];
+
+    // The first pair puts the fall 50 ps to either side of an axi_clk edge and the second to
+    // either side of the clk edge between, so a synchroniser takes it at that edge or one later
+    phases = '{0.05, 25.55, 12.75, 12.85};
+    for (int slot = 0; slot < 8; slot++) begin
+      phases.push_back(3.2 * real'(slot) + 0.1 + real'($urandom_range(300, 0)) / 100.0);
+    end
+
+    reset_block();
+    watchdog_ns = $realtime + 1.0e6;
+    ready_percent = 0;
+    axi_edge_check = 1'b1;
+    foreach (phases[i]) begin
+      string label;
+      logic [31:0] value;
+      label = $sformatf("rst_n %0.2f ns after an axi_clk edge", phases[i]);
+      stall_event(CHANNEL);
+      if (!event_valid) begin
+        fail($sformatf("%s: no event waiting at the port", label));
+        continue;
+      end
+
+      // fall at the phase
+      @(posedge axi_clk);
+      #(phases[i]);
+      rst_n = 1'b0;
+      fork
+        begin
+          #(RST_MIN_NS);
+          rst_n = 1'b1;
+        end
+        requests_across_core_reset(label);
+      join
+      expect_reset_config();
+
+      // first accesses after the release
+      value = $urandom() & RW_MASK[DIST_LIMIT];
+      fork
+        first_cycle_read();
+        write_config(DIST_LIMIT, value);
+      join
+      wait_sweep_done();
+      axi_expect(RW_ADDR[DIST_LIMIT], rw_expected[DIST_LIMIT], label);
+    end
+    axi_edge_check = 1'b0;
+    ready_percent = 100;
+    check_config("after rst_n at every phase");
+  endtask
+
+  // One event from cleared channel state, held at the port while event_ready is low
+  task automatic stall_event(int channel);
+    write_config(CTRL, 1);
+    for (int c = 0; c < 512; c++) begin
+      frame_samples[c] = 10'd0;
+    end
+    frame_samples[channel] = 10'd1000;
+    push_frame(2);
+    frame_samples[channel] = 10'd0;
+    repeat (24) push_frame(2);
+    wait_idle();
+  endtask
+
+  // AW, W and AR from the first axi_clk edge after rst_n falls, until rst_n is released and each
+  // request taken has its one SLVERR response. A request whose ready stays low for four axi_clk
+  // edges is withdrawn, except the other half of a write whose address or data was taken.
+  task automatic requests_across_core_reset(string label);
+    string name [3] = '{"AW", "W", "AR"};
+    int seen [3];
+    int total [3];
+    int taken_edge [3];
+    int low_edges [3];
+    bit raised [3];
+    bit ready [3];
+    bit started;
+    int edge_index;
+    int event_edge;
+    int b_seen;
+    int r_seen;
+    int b_count;
+    int r_count;
+    logic [1:0] bresp;
+    logic [1:0] rresp;
+    logic [31:0] rdata;
+    seen = '{aw_total, w_total, ar_total};
+    taken_edge = '{0, 0, 0};
+    low_edges = '{0, 0, 0};
+    raised = '{1'b0, 1'b0, 1'b0};
+    ready = '{1'b0, 1'b0, 1'b0};
+    started = 1'b0;
+    edge_index = 0;
+    event_edge = 0;
+    b_seen = b_total;
+    r_seen = r_total;
+    b_count = 0;
+    r_count = 0;
+
+    // Edges are counted from the first clk edge after the fall
+    while (!rst_n || !started || raised[0] || raised[1] || raised[2]
+           || (taken_edge[0] != 0 && taken_edge[1] != 0 && b_count == 0)
+           || (taken_edge[2] != 0 && r_count == 0)) begin
+      @(posedge clk);
+      #(0.05);
+      edge_index++;
+      if (edge_index > 400) begin
+        fail($sformatf("%s: requests or responses still open", label));
+        break;
+      end
+      if (event_edge == 0 && !event_valid) begin
+        event_edge = edge_index;
+      end
+
+      // handshakes at an axi_clk edge, seen through the protocol monitor's counts
+      if (axi_clk) begin
+        string taken;
+        taken = "";
+        total = '{aw_total, w_total, ar_total};
+        for (int k = 0; k < 3; k++) begin
+          if (total[k] != seen[k]) begin
+            taken_edge[k] = edge_index;
+            taken = {taken, " ", name[k]};
+          end
+          low_edges[k] = raised[k] && !ready[k] ? low_edges[k] + 1 : 0;
+        end
+        seen = total;
+        if (taken != "" && event_edge != 0 && !rst_n) begin
+          fail($sformatf("%s:%s taken at clk edge %0d, after event_valid fell at clk edge %0d",
+                         label, taken, edge_index, event_edge));
+        end
+        if (b_total != b_seen) begin
+          b_count++;
+          if (bresp != SLVERR) begin
+            fail($sformatf("%s: write taken after the fall answered %0d", label, bresp));
+          end
+        end
+        if (r_total != r_seen) begin
+          r_count++;
+          if (rresp != SLVERR || rdata != 32'h0) begin
+            fail($sformatf("%s: ID read taken after the fall answered %0d with %08h", label, rresp,
+                           rdata));
+          end
+        end
+        b_seen = b_total;
+        r_seen = r_total;
+      end
+
+      // requests change on the falling edge
+      @(negedge clk);
+      if (!started && axi_clk) begin
+        started = 1'b1;
+        raised = '{1'b1, 1'b1, 1'b1};
+        s_axi_awaddr = RW_ADDR[DIST_LIMIT];
+        s_axi_wdata = $urandom() & RW_MASK[DIST_LIMIT];
+        s_axi_wstrb = 4'hF;
+        s_axi_araddr = ID_ADDR;
+        s_axi_bready = 1'b1;
+        s_axi_rready = 1'b1;
+      end
+      for (int k = 0; k < 3; k++) begin
+        if (taken_edge[k] != 0
+            || (low_edges[k] >= 4 && (k == 2 || taken_edge[0] == 0 && taken_edge[1] == 0))) begin
+          raised[k] = 1'b0;
+        end
+      end
+      s_axi_awvalid = raised[0];
+      s_axi_wvalid = raised[1];
+      s_axi_arvalid = raised[2];
+
+      // AXI outputs change only at axi_clk edges, so the values now are those of the next edge
+      ready = '{s_axi_awready, s_axi_wready, s_axi_arready};
+      bresp = s_axi_bresp;
+      rresp = s_axi_rresp;
+      rdata = s_axi_rdata;
+    end
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+
+    // one response for each transfer taken
+    if (event_edge == 0) begin
+      fail($sformatf("%s: event_valid stayed high", label));
+    end
+    if (b_count != int'(taken_edge[0] != 0 && taken_edge[1] != 0)) begin
+      fail($sformatf("%s: %0d write responses, AW taken at clk edge %0d and W at %0d", label,
+                     b_count, taken_edge[0], taken_edge[1]));
+    end
+    if (r_count != int'(taken_edge[2] != 0)) begin
+      fail($sformatf("%s: %0d read responses, AR taken at clk edge %0d", label, r_count,
+                     taken_edge[2]));
+    end
+    note($sformatf("%s: AW, W and AR taken at clk edges %0d, %0d and %0d, event_valid fell at %0d",
+                   label, taken_edge[0], taken_edge[1], taken_edge[2], event_edge));
+  endtask
+
   // SEPARATE TEST PROCESSES
   // Each test below runs in a process of its own. Every process gets its own copy of each task
   // that it calls, and one process holding all tests takes many minutes to compile.
-  localparam string SEPARATE_TESTS [7] = '{"", "template_rounding", "highpass_rounding",
+  localparam string SEPARATE_TESTS [8] = '{"", "template_rounding", "highpass_rounding",
                                             "skipped_windows", "core_reset_phases",
-                                            "afe_reset_phases", "axi_reset_phases"};
+                                            "afe_reset_phases", "axi_reset_phases",
+                                            "core_reset_order"};
   int requested_test = 0;   // index in SEPARATE_TESTS, 0 when none is running
 
   task automatic run_separately(string name);
@@ -3522,6 +3734,14 @@ module ssp_tb;
     forever begin
       wait (requested_test == 6);
       test_axi_reset_phases();
+      requested_test = 0;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (requested_test == 7);
+      test_core_reset_order();
       requested_test = 0;
     end
   end
@@ -3590,6 +3810,7 @@ module ssp_tb;
         "core_reset_phases": run_separately("core_reset_phases");
         "afe_reset_phases": run_separately("afe_reset_phases");
         "axi_reset_phases": run_separately("axi_reset_phases");
+        "core_reset_order": run_separately("core_reset_order");
         default: fail({"unknown test ", test_name});
       endcase
     end

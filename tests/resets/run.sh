@@ -21,7 +21,7 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 
 # RUNS
 status=0
-for test in core_reset_phases afe_reset_phases axi_reset_phases; do
+for test in core_reset_phases afe_reset_phases axi_reset_phases core_reset_order; do
   for seed in 1 2 3; do
     log=$out/$test.$seed.log
     "$out/obj/bench" +test=$test +seed=$seed +period_ns=12.8 > "$log" 2>&1 || true
