@@ -746,6 +746,13 @@ proc eco::route_changed {names {top met4} {fenced 0}} {
                 ([llength $trunk] trunk nets among the nets in the way), see $drc_report."
         }
         eco::destroy_wires $blocking
+        # A held net keeps the guides of the session's last global routing, in which a signal net
+        # can take met5 (u_regs/net9771 in run 21), and the scratch router stops on such a guide
+        # when met4 is its top layer (DRT-0155). Those nets are routed globally again first.
+        if {$top eq "met4"} {
+            eco::guide_nets_down $blocking
+            eco::check_guides $blocking
+        }
         lappend released {*}$blocking
         lappend names {*}$blocking
         lappend all_names {*}$blocking
