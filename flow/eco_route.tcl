@@ -598,6 +598,42 @@ proc eco::tight_rule {} {
     return $rule
 }
 
+# A held net that is routed again keeps the guides of the routed database, where some signal nets
+# reach met5 (66 in run 21's), and the scratch router stops on such a guide when met4 is its top
+# layer (DRT-0155). Routing those nets globally again alone, as the repair round does for its
+# changed nets, left a later global routing without guides for new nets (run 21). Each met5 guide
+# is a horizontal run between two met4 guides, so it becomes a met3 guide of the same box.
+proc eco::guides_below_met5 {file names} {
+    set routed {}
+    foreach name $names {
+        dict set routed $name 1
+    }
+    set channel [open $file]
+    set lines [split [read $channel] \n]
+    close $channel
+    set count 0
+    set name ""
+    set moved {}
+    foreach line $lines {
+        if {[string index $line 0] ni {( ) ""} && ![string is digit [string index $line 0]]
+            && [string index $line 0] ne "-"} {
+            set name $line
+        } elseif {[dict exists $routed $name] && [regsub {^(-?\d+ -?\d+ -?\d+ -?\d+) met5$} $line {\1 met3} line]} {
+            dict set moved $name 1
+            incr count
+        }
+        lappend out $line
+    }
+    if {$count} {
+        set channel [open $file w]
+        puts -nonewline $channel [join $out \n]
+        close $channel
+        utl::info FLW 801 "$count met5 guides of [dict size $moved] nets routed with met4 on top moved to\
+            met3."
+    }
+    return $count
+}
+
 # Signals route with met4 as the top layer. The trunk takes met5 as well and a fence: then a held
 # signal net in the way is not routed with the trunk, since the fence would hold it too, but loses
 # its wire and is left to the caller (eco::displaced), and a held trunk net in the way is routed
@@ -643,6 +679,9 @@ proc eco::route_changed {names {top met4} {fenced 0}} {
         file delete $base.wires $base.wires.part $base.diodes $drc_report
         write_def $base.def
         write_guides $base.guide
+        if {$top eq "met4"} {
+            eco::guides_below_met5 $base.guide $names
+        }
         set channel [open $base.nets w]
         puts $channel [join $names \n]
         close $channel
@@ -746,13 +785,6 @@ proc eco::route_changed {names {top met4} {fenced 0}} {
                 ([llength $trunk] trunk nets among the nets in the way), see $drc_report."
         }
         eco::destroy_wires $blocking
-        # A held net keeps the guides of the session's last global routing, in which a signal net
-        # can take met5 (u_regs/net9771 in run 21), and the scratch router stops on such a guide
-        # when met4 is its top layer (DRT-0155). Those nets are routed globally again first.
-        if {$top eq "met4"} {
-            eco::guide_nets_down $blocking
-            eco::check_guides $blocking
-        }
         lappend released {*}$blocking
         lappend names {*}$blocking
         lappend all_names {*}$blocking
