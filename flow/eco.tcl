@@ -494,6 +494,25 @@ proc eco::macro_antenna_pins {file} {
     return [dict keys $pins]
 }
 
+# Standard-cell inputs in violation, read from a check_antennas report.
+proc eco::cell_antenna_pins {file} {
+    set channel [open $file]
+    set pins {}
+    set pin {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^Net: } $line]} {
+            set pin {}
+        } elseif {[regexp {^\s*Pin:\s+(\S+)\s+\((\S+)\)} $line match name master]} {
+            set cell [[ord::get_db] findMaster $master]
+            set pin [expr {$cell ne "NULL" && ![$cell isBlock] ? [string map {\\ {}} $name] : {}}]
+        } elseif {$pin ne {} && [string match *(VIOLATED)* $line]} {
+            dict set pins $pin 1
+        }
+    }
+    close $channel
+    return [dict keys $pins]
+}
+
 proc eco::buffer_macro_pin {name {cell sky130_fd_sc_hd__buf_4} {diode_pins {}}} {
     variable block
     set iterm [$block findITerm $name]
@@ -871,6 +890,12 @@ set antenna_nets_before [eco::antenna_nets $antenna_file $antennas_before]
 set macro_pins [eco::macro_antenna_pins $antenna_file]
 set failing [expr {$failing || [llength $macro_pins]}]
 
+# A few standard-cell inputs stay in violation too (run 21: three buffers at the ends of long
+# nets, up to 1.5 times the ratio with their diodes). Each takes a buf_8 beside it, whose gate
+# area (0.74 um2) is three to five times that of the buf_2 and buf_4 inputs there.
+set cell_pins [eco::cell_antenna_pins $antenna_file]
+set failing [expr {$failing || [llength $cell_pins]}]
+
 # CLOCK TREE GUARD
 # The flow releases the clock nets after global routing so that antenna diodes can join them, so
 # the ECO holds them again, with the buffers and inverters of the tree, and releases them at the
@@ -945,6 +970,12 @@ while {$failing && $rounds < $max_rounds} {
     }
     lappend round_notes "round $rounds: [llength $macro_pins] SRAM pins in antenna violation buffered"
     set macro_pins {}
+    foreach name $cell_pins {
+        eco::buffer_macro_pin $name sky130_fd_sc_hd__buf_8
+    }
+    lappend round_notes "round $rounds: [llength $cell_pins] cell inputs in antenna violation\
+        buffered $cell_pins"
+    set cell_pins {}
 
     # FUNC REPAIR
     set eco::stale_nets [eco::changed_nets $round_start]
