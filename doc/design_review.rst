@@ -247,3 +247,18 @@ The plan was checked before design work in three passes, each made from the requ
      - breaks function
      - The core copy samples the output of the axi_clk synchroniser that asserts the AXI link copy, so it asserts two clk edges after the ready outputs fall (1be72c0).
      - bench ``test=core_reset_order``; ``make resets``
+   * - C30
+     - A held net that the ECO released into a signal route kept the routed database's guides, where 66 signal nets reach met5, and the scratch session with met4 on top stopped on one (DRT-0155 on ``u_regs/net9771``, run 21). Routing such nets globally again alone left a later global routing without guides for a new net (FLW-0745).
+     - blocks sign-off
+     - In a scratch session with met4 on top, each met5 guide of a net being routed, a horizontal run between two met4 guides, becomes a met3 guide of the same box (709518b).
+     - ECO stage; run 21
+   * - C31
+     - Detailed routing's antenna rounds left three standard-cell inputs in violation at the ends of long nets (ratios up to 1.5 times the limit with their diodes), which the ECO, buffering only SRAM inputs, passed on to sign-off (run 21, first clone).
+     - blocks sign-off
+     - Each such input takes a buf_8 beside it, so the long wire and its diodes end at a gate area of 0.74 um2 (9103034).
+     - sign-off antenna; run 21
+   * - C32
+     - The global route of the afe_clk trunk net ``afe_clk_trunk_run_1`` runs round the west end of template row 3 (2,100 um), so 7 pins of that net reach 0.616 ns of slew at ss against 0.5 (run 21; run 20 took the net through the gap between ``u_tmpl_3`` and ``u_tmpl_4``, 694 um).
+     - blocks sign-off
+     - Open. Why the global router went round the row was not read.
+     - the project's clock slew script; run 21

@@ -59,7 +59,7 @@ The north-east corner of the block is a square keep-out for the fuse bank that t
 - The fuse bank is placed inside the keep-out, within the block's rectangle. A tool that checks overlap against the OVERLAP outline accepts it there. One that compares bounding rectangles reports the fuse bank against the block, and that report is expected. The keep-out is open to the chip on its north and east sides, so the fuse bank's routing and supply come from outside without crossing the block.
 - The block's wires and straps may run up to the keep-out's edges. The fuse bank keeps the kit's spacing rules to them from inside the square.
 
-Pins are on met2 to met4 and each shape reaches the die edge: AXI, clocks, resets, test ports and the detect strobe on the west edge, the AFE ingress on the south edge, and the event stream on the north edge between the state row and the keep-out. The edges are fixed by the floorplan, but the positions along them are chosen by the flow's pin placer after a first global placement, so they follow the placement: from release 1.1 (run 14) to release 1.2 (run 18), 154 of the 216 signal pins moved along their edges, by up to 104.7 um, on the same edges and layers, and from release 1.2 to release 1.3 (run 20, placed from new RTL), 174 moved, by up to 416.8 um, none to another edge. A top floorplanned against the tables below must take them from the release that it integrates.
+Pins are on met2 to met4 and each shape reaches the die edge: AXI, clocks, resets, test ports and the detect strobe on the west edge, the AFE ingress on the south edge, and the event stream on the north edge between the state row and the keep-out. The edges are fixed by the floorplan, but the positions along them are chosen by the flow's pin placer after a first global placement, so they follow the placement: from release 1.1 (run 14) to release 1.2 (run 18), 154 of the 216 signal pins moved along their edges, by up to 104.7 um, on the same edges and layers, from release 1.2 to release 1.3 (run 20, placed from new RTL), 174 moved, by up to 416.8 um, none to another edge, and from release 1.3 to release 1.4 (run 21, placed from new RTL), 162 moved, by up to 100.0 um, none to another edge and 4 to another layer. A top floorplanned against the tables below must take them from the release that it integrates.
 
 .. include:: integration_pins.rst
 
@@ -68,7 +68,7 @@ Power
 
 The block's supply pins are its met5 straps (VDD and VSS, listed under the pins above), which run east-west across the die except the keep-out. sky130 has no layer above met5, so the top cannot reach the straps from above. It feeds them at their ends: every strap reaches the west edge, and the straps below the keep-out also reach the east edge. The top joins each strap end with met5 of its own at the block's edge, from a ring or straps around the block. The straps beside the keep-out end at x = 2,264 um and can be fed from the west edge only.
 
-Sign-off's static IR analysis holds every met5 strap at the rail voltage over its whole length, because the straps are the block's pins, and the top must feed every strap to match that. In run 20 (release 1.3, commit d9dde59) it found 0.02% on VDD and on VSS (0.388 mV) at the workload. The drop along each strap, from the point where the top feeds it, is therefore not in the block's figure.
+Sign-off's static IR analysis holds every met5 strap at the rail voltage over its whole length, because the straps are the block's pins, and the top must feed every strap to match that. In run 21 (release 1.4, commit 9103034) it found 0.02% on VDD and on VSS (0.388 mV) at the workload. The drop along each strap, from the point where the top feeds it, is therefore not in the block's figure.
 
 The 2% per rail is shared, since the drops add:
 
@@ -160,4 +160,4 @@ Setup uncertainty is 0.4 ns and hold uncertainty 50 ps, with 0.5 ns more between
 Power at the workload
 ---------------------
 
-Sign-off measured 65.5 mW in run 20 (commit d9dde59), on the sustained workload run of the testbench in the func mode at the typical corner: 34.7 mW in the SRAMs and 28.2 mW in the clock network. The SRAMs' part of it comes from their typical-only Liberty, so the figure is an estimate.
+Sign-off measured 68.1 mW in run 21 (commit 9103034), on the sustained workload run of the testbench in the func mode at the typical corner: 34.7 mW in the SRAMs and 30.9 mW in the clock network. The SRAMs' part of it comes from their typical-only Liberty, so the figure is an estimate.

@@ -195,3 +195,12 @@ Figures are at the slow corner unless marked. Setup and hold are WNS in ns.
      - none; LVS passes
      - 478,887 (sign-off's cell area)
      - 20-rtl-mends.rst
+   * - 21
+     - release 1.4: ``make signoff`` from a clean clone (709518b, moved to 9103034 before its ECO stage) with the reset order mend; SIGNOFF PASS, trunk layer and clock slew checks fail. A first clone (1be72c0) stopped twice in the ECO and then failed sign-off's antenna group at 709518b
+     - +0.223 (func, extracted)
+     - 0.000
+     - +0.483 ss, +0.097 ff (func); +0.517 ss, +0.097 ff (shift)
+     - 0 edges
+     - none; LVS passes
+     - 487,854 (sign-off's cell area)
+     - 21-reset-order.rst
