@@ -38,7 +38,7 @@ Every figure is from run 21, unless the row names another run: `make signoff` in
 | mutants | at least 85% of the draw and 70% of the control draw | 30 of 30 counted caught (32 drawn, 1 set aside by rule, 1 equivalent), 20 of 20 control caught | sign-off mutants |
 | coverage | 90% of lines and branches | 651 of 653 lines (99.7%), 266 of 269 branches (98.9%) | sign-off coverage |
 | equivalence, RTL match, crossings, structure | | pass | sign-off equiv, rtl, crossings, structure |
-| CI | 20 minutes on a clean clone | 17.8 min at 4ee9f12 with an empty HOME, with run 21's ECO stage running again beside it; 14.8 min at 78b84dd with the machine to itself (20.8 min at 0380248 on the machine of the earlier runs) | `.ci/run` |
+| CI | 20 minutes on a clean clone | 14.3 min at 6d36414 with an empty HOME and the machine to itself; 17.8 min at 4ee9f12 with run 21's ECO stage running again beside it (20.8 min at 0380248 on the machine of the earlier runs) | `.ci/run` |
 
 ## Status
 
@@ -71,7 +71,7 @@ Weaknesses that the figures carry:
 - the template test holds the template within one unit of its segments' mean on average and every sample within three units, since a running average rounded to nearest moves only when a segment sample is half a step away, so a single sample can stay more than one unit off the mean;
 - the afe and axi resets are checked in the bench at eight and twenty phases of a cycle and `rst_n` against the AXI slave at twelve phases of an axi_clk cycle, not at every phase, and metastability of the synchronisers is not simulated, so the outcomes in which a synchroniser takes its third edge (the clk domain entering reset after its seventh or eighth clk edge) are not reached;
 - run 16's routed database has more long detours than run 14's, and why the new placement leaves the gaps between its SRAMs less room was not read;
-- CI took 20.8 minutes at 0380248 with the machine to itself, over the 20-minute aim, on the machine of the earlier runs; on this one it took 14.8 minutes alone (78b84dd) and 17.8 minutes with an ECO stage beside it (4ee9f12), `make resets` included.
+- CI took 20.8 minutes at 0380248 with the machine to itself, over the 20-minute aim, on the machine of the earlier runs; on this one it took 14.3 minutes alone (6d36414) and 17.8 minutes with an ECO stage beside it (4ee9f12), `make resets` included.
 
 ## Documents
 
